@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 
 NUM_CORES   ?= 8
 SIGNOFF     ?= signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci lint model signoff views clean
 
@@ -62,8 +63,10 @@ views: mrs_slice-views mrs-final
 # Sign-off
 # --------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, then the sign-off command on
-# each level and the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed.
+# each level and the project's own checks. Every step runs (each check with
+# make -k, so that flat timing reports all four runs), and the target fails
+# at the end if any of them failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
 
 OWN_CHECKS = mrs_slice-check mrs-check-floorplan reset-xcheck slvt-share \
              flat-timing scan-shift-top
@@ -71,10 +74,10 @@ OWN_CHECKS = mrs_slice-check mrs-check-floorplan reset-xcheck slvt-share \
 signoff: views
 	status=0; \
 	for level in mrs_slice mrs; do \
-	    $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory -k $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/mrs_slice/final.v || status=1; \
 	exit $$status
