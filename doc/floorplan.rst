@@ -10,7 +10,7 @@ Multicast Replication Stage: Floorplan Note
 1. Outline
 ==========
 
-The block is a rectangle of 1,036.8 x 135.81 um (R008), with the egress
+The block is a rectangle of 1,036.8 x 142.29 um (R012), with the egress
 queue manager to the north and the buffer manager to the south. Descriptors
 flow from the west region east along the south channel and up through each
 slice to its copy pins on the north edge. Coordinates are in micrometres
@@ -22,7 +22,7 @@ runs are listed in its section 1.
 2. Regions
 ==========
 
-The block's regions after R008 are given below. Slice ``s`` runs from 0
+The block's regions after R012 are given below. Slice ``s`` runs from 0
 to 7, west to east, at a pitch of 125.28 um.
 
 .. table:: Block regions
@@ -30,16 +30,16 @@ to 7, west to east, at a pitch of 125.28 um.
    ==============  =================================  =============  ==================================
    Region          x                                  y              Holds
    ==============  =================================  =============  ==================================
-   West region     0 to 40.176                        0 to 135.81    ingress, handle and count queues,
+   West region     0 to 40.176                        0 to 142.29    ingress, handle and count queues,
                                                                      sum, register port, crossing,
                                                                      reset synchronizers
-   South channel   40.176 to 1,036.8                  0 to 17.28     spine, register bus, credits,
+   South channel   40.176 to 1,036.8                  0 to 23.76     spine, register bus, credits,
                                                                      counts, west, mid and half
                                                                      stations, clock trunk
-   Slice ``s``     40.176 + 125.28s to                17.28 to       ``u_slice_s``
-                   157.41 + 125.28s                   131.76
-   North strip     40.176 to 1,036.8                  131.76 to      buffers of the copy ports
-                                                      135.81
+   Slice ``s``     40.176 + 125.28s to                23.76 to       ``u_slice_s``
+                   157.41 + 125.28s                   138.24
+   North strip     40.176 to 1,036.8                  138.24 to      buffers of the copy ports
+                                                      142.29
    ==============  =================================  =============  ==================================
 
 The plain channels between slices are 8.046 um wide and hold no cells besides
@@ -52,6 +52,13 @@ station's, and the other west modules to the west region. The west station
 then lies about half way between the west region and the mid station, so
 that no station hop crosses more than about 280 um of channel. In one
 window with the west half station it overflowed in global routing.
+
+The scan chains leave slice 7 on its east edge and return to ``scan_out``
+on the west edge. A repeater of each return stands in the east margin and
+another at the east edge of the west region, both in the lowest 5 um of the
+south channel, so that the return runs along the channel. Without them the
+repair's repeaters lay on the straight line to the pins and were legalized
+into the channels between slices and the north strip (R011).
 
 3. Slice
 ========

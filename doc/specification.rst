@@ -52,6 +52,9 @@ only for them.
    R010  top, half stations, on R007 slice views      clock tree, global route (trials)
    R011  top, half stations, on R009 slice views      clock tree, routing, repair after
                                                       extraction, GDS
+   R012  top, 23.76 um channel, on R009 slice views   as R011
+   R013  both levels from a clean checkout of         as R009 and R011, sign-off and own
+         commit a5570b4 (``make signoff``)            checks
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -542,9 +545,21 @@ links from the west region and those from the west half station to slices 0
 and 1. The first
 channel of 10.8 um overflowed in global routing around the mid station
 (R008), where the read data of all eight slices also met. The read data are
-now merged beside each slice, and the channel is 17.28 um high, which
-routed without overflow. The block's west edge holds 171 pins and the west
-end of the south edge the 39 reference count pins.
+now merged beside each slice, and a channel of 17.28 um routed without
+overflow (R008).
+
+The half stations added a third run of the spine and register bus between
+the west half station and the mid station, from the west station to the
+mid station, from the mid station to the west half station and from there
+to slices 2 and 3, with the read data back. At x = 350 um the global routes
+of R011 held about 470 nets in the channel against about 570 horizontal
+tracks on M2, M4 and M6 after the router's 25% derating, and sent about 70
+more east through the north strip and the channels between slices. The
+repair put repeaters on those detours, and 121 pins stayed over the slew
+limit after routing. The channel is therefore 23.76 um high, about 790
+tracks, and in R012 the same cut holds 534 nets in the channel and none
+detoured. The block's west edge holds 171 pins and the west end of the
+south edge the 39 reference count pins.
 
 6.2 Outline derivation
 ----------------------
@@ -645,10 +660,10 @@ of 8 um, rounded up to the grid, which gives 125.28 um and channels of
 8.046 um, within the limit of 12 um. The eight slices end at
 40.176 + 7 x 125.28 + 117.234 = 1,034.37 um, and an east margin of at least
 2 um on the grid gives a die width of 1,036.8 um. The south channel of
-18 um becomes 17.28 um on the slice grid, and with the slice and a north
-strip of at least 4 um the height rounds up to 135.81 um, leaving a strip
+24 um becomes 23.76 um on the slice grid, and with the slice and a north
+strip of at least 4 um the height rounds up to 142.29 um, leaving a strip
 of 4.05 um. The channel height comes from routing, as section 6.1 gives.
-These are the dimensions of the R008 floorplan. Both outlines are given
+These are the dimensions of the R012 floorplan. Both outlines are given
 below.
 
 .. table:: Outlines and die areas
@@ -657,11 +672,11 @@ below.
    Level                  Outline (um)      Die area (um2)  Shape factor  Routing layers  Run
    =====================  ================  ==============  ============  ==============  ====
    Slice (``mrs_slice``)  117.234 x 114.48  13,420.9        0.988         M1 to M6        R002
-   Top (``mrs``)          1,036.8 x 135.81  140,807.8       0.232         M1 to M7        R008
+   Top (``mrs``)          1,036.8 x 142.29  147,526.3       0.241         M1 to M7        R012
    =====================  ================  ==============  ============  ==============  ====
 
-The eight slices cover 76.3% of the block. As a single region the block
-would have a shape factor of 0.232, far below the tree's split at 0.7,
+The eight slices cover 72.8% of the block. As a single region the block
+would have a shape factor of 0.241, far below the tree's split at 0.7,
 which is why it is built as a row of nearly square slices.
 
 6.3 Inside a slice
@@ -700,12 +715,15 @@ pins join the register tree of their slice.
 
 The top's own registers form four groups, each on a head buffer with a
 chain of delay stages that holds it back by the slice's insertion delay.
-The west group (ingress, count return, register port core side, west
-station) and the mid station are fed from the root. Each half station is
-fed from the branch point of its trunk arm, which it shares with its four
-slices, so that a difference between the two arms after routing reaches
-the station and its slices alike. R008 showed such a difference of about
-60 ps. The chains are set after the tree, again on global-route
+The west group (ingress, count return, register port core side) and the
+mid station are fed from the root. Each half station is fed from the
+branch point of its trunk arm, which it shares with its four slices, so
+that a difference between the two arms after routing reaches the station
+and its slices alike. R008 showed such a difference of about 60 ps. The
+west station joins the west half station's group, with a head buffer of
+its own beside it under the group's head, because one leaf of a tree shared
+by both stations spanned 105 um and its clock slew reached 77.1 ps at TT
+(R011). The chains are set after the tree, again on global-route
 parasitics, and once more on extracted parasitics after routing.
 
 Port budgets count from the mean clock arrival at the registers, so the

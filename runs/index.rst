@@ -28,6 +28,8 @@ clock tree uses ideal clocks, so it is an estimate.
    R009  mrs_slice    final, SPEF    +10.9     0        +11.4     0         0      3,963.2     frozen RTL; port skew 0.4 ps over
    R010  mrs          global route   -71.1     -1,050.0 +8.1      0         \-     2,620.5     half stations, R007 views (trials)
    R011  mrs          final, SPEF    -172.0    -562.2   +6.9      0         0      2,620.5     R009 views, clocks on M5 to M7
+   R012  mrs          final, SPEF    -39.9     -797.1   +9.9      0         0      2,625.9     23.76 um channel (trial)
+   R013  both         sign-off       -172.0    -562.2   +6.9      0         0      2,620.5     ``make signoff``, a5570b4, = R009, R011
    ====  ===========  =============  ========  =======  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

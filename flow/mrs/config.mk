@@ -80,13 +80,16 @@ export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # --------------------------------------------------------------------------
 
 # Sizes in um, before they are put on the slice grid. Channels between
-# slices must stay at or under 12 um. West of the mid station the south
-# channel carries the spine and register bus twice, from the west station
-# and back from the mid station, about 360 horizontal nets. At 10 um it
-# overflowed in global routing, and at 18 um it routed without overflow.
+# slices must stay at or under 12 um. Between the west half station and
+# the mid station the south channel carries the spine and register bus
+# three times (west station to mid station, mid station to half station,
+# half station to slices 2 and 3) and the read data back, about 470
+# horizontal nets against about 570 tracks at 17.28 um. There the global
+# router sent about 70 nets through the north strip and the channels
+# between slices (R011), so the channel is 23.76 um.
 export TOP_SLICE_COUNT   = 8
 export TOP_WEST_WIDTH    = 40.0
-export TOP_SOUTH_HEIGHT  = 18.0
+export TOP_SOUTH_HEIGHT  = 24.0
 export TOP_NORTH_HEIGHT  = 4.0
 export TOP_CHANNEL_WIDTH = 8.0
 export TOP_EAST_MARGIN   = 2.0
@@ -151,3 +154,6 @@ export TOP_DELAY_CELLS   = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_
 # Hold repair aims above the limit by the margin that extraction took at
 # the slice and by the slice's figure for flat timing.
 export TOP_HOLD_MARGIN_PS = 14
+
+# Slew repair on routed parasitics aims this far under the limit, in percent
+export TOP_SLEW_MARGIN_PCT = 20

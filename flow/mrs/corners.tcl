@@ -37,6 +37,29 @@ if {![info exists ::clock_tree_built]} {
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
+# Hold checks for the repair only
+# The functional constraints tie the scan inputs low, so the shift mode's
+# hold check from scan_in to the first flop of each chain is added here
+# (R011: -55.4 ps at scan_in[7] in shift). The descriptor inputs are
+# repaired tighter, because the mean clock arrival over every register of
+# the flat design lies about 20 ps before the top's own at FF (R011: 343.0
+# against 362.7 ps), and the input budget counts from it. desc_valid gets
+# 10 ps only. Its shortest branch passed the top's own check by 14.2 ps and
+# flat missed by 5.5 ps (R011), and at 25 ps the repair put 118 ps of hold
+# buffers at its root, where they broke its setup by 39.9 ps (R012).
+proc add_repair_hold_checks {} {
+    unset_case_analysis [get_ports {scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 \
+        [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay {*}[at_mean_arrival clk_csr] -min 0.0 [get_ports {scan_in[8]}]
+    set_input_delay {*}[at_mean_arrival clk] -min -25.0 [get_ports {desc_data[*]}]
+    set_input_delay {*}[at_mean_arrival clk] -min -10.0 [get_ports desc_valid]
+}
+
+if {$::clock_tree_built} {
+    add_repair_hold_checks
+}
+
 source $::env(TOP_RC_TCL)
 
 # M8 and M9 carry only the grid. The platform gives them no resistance, so

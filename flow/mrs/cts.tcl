@@ -178,10 +178,30 @@ foreach group $groups {
         }
     }
     set head_net [clock_buffer clk_${group}_head $trunk_cell $x $y $feed]
+
+    # Each station of a group gets a head of its own below the group's. The
+    # west station lies 45 um from the west half station, and one leaf of
+    # their shared tree spanned both (R011: 105 um, clock slew 77.1 ps at TT).
+    set stations [dict create]
     foreach iterm $group_sinks($group) {
-        $iterm connect $head_net
+        dict lappend stations [lindex [split [[$iterm getInst] getName] /] 0] $iterm
     }
-    lappend local_nets [$head_net getName]
+    if {$group eq "west" || [dict size $stations] == 1} {
+        foreach iterm $group_sinks($group) {
+            $iterm connect $head_net
+        }
+        lappend local_nets [$head_net getName]
+        continue
+    }
+    dict for {station iterms} $stations {
+        lassign [centroid $iterms] station_x station_y
+        set station_net [clock_buffer clk_${group}_${station}_head BUFx16f_ASAP7_75t_L \
+            $station_x $station_y $head_net]
+        foreach iterm $iterms {
+            $iterm connect $station_net
+        }
+        lappend local_nets [$station_net getName]
+    }
 }
 global_connect
 
@@ -249,6 +269,7 @@ check_placement -verbose
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+add_repair_hold_checks
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

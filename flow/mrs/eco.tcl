@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 
 # As in the earlier stages, scan_en is free during hold repair only, and
 # hold buffers stay out of SLVT.
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PCT)
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)

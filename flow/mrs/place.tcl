@@ -192,6 +192,38 @@ if {$tie_net ne "NULL"} {
 }
 lappend chain_report "chain 8 top_flops [stitch_segment $port_flops $feed {} $scan_out_port]"
 
+# Scan return repeaters
+# Chains 0 to 7 leave the last slice on its east edge and return to
+# scan_out on the west edge. The repair puts long-wire repeaters on the
+# straight line between a net's pins, which for these nets crossed the
+# slices, and legalizing left them in the channels between slices and in
+# the north strip (R011). A repeater at each end of the south channel
+# holds the return on one row of the channel.
+set last_slice  [$block findInst u_slice_7]
+set return_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set east_x      [expr {[[$last_slice getBBox] xMax] + [ord::microns_to_dbu 0.5]}]
+set west_x      [expr {$row_left - [ord::microns_to_dbu 3.0]}]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set slice_output [$last_slice findITerm "scan_out\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$slice_output getNet]
+    if {$net eq "NULL" || [$port getNet] ne $net || [llength [$net getITerms]] != 1} {
+        error "scan_out\[$chain\] is not driven by u_slice_7 alone"
+    }
+    set y [expr {[$core yMin] + [ord::microns_to_dbu [expr {1.08 + 0.54 * $chain}]]}]
+    $port disconnect
+    foreach side {east west} x [list $east_x $west_x] {
+        set repeater [odb::dbInst_create $block $return_cell "scan_return_buffer_${side}_$chain"]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_return_${side}_$chain"]
+        [$repeater findITerm Y] connect $net
+    }
+    $port connect $net
+}
+global_connect
+
 # --------------------------------------------------------------------------
 # Port buffers and electrical repair
 # --------------------------------------------------------------------------

@@ -57,8 +57,10 @@ foreach group $groups {
 # --------------------------------------------------------------------------
 
 # As in the clock tree stage, scan_en is free during hold repair only, and
-# hold buffers stay out of SLVT.
-repair_design
+# hold buffers stay out of SLVT. The slew margin is there because the
+# repair counted nets as fixed whose routed slew stayed over the limit
+# (R012: 134 nets, up to 358 ps from the half stations to their slices).
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PCT)
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
