@@ -134,10 +134,11 @@ name) and the models that passed for the finding.
        budgets.
      - Skew and insertion script at floorplan and after the clock tree. Flat
        timing at SS and FF in both modes.
-     - open: after routing and extraction (R011) the eight slice pins lie
-       within 28 ps of each other (301.1 to 329.2 ps at SS), and the top's
-       flops 7.3 ps after the slices' flops. Flat func setup at SS misses by
-       359.4 ps on channel nets that break the slew limit.
+     - open: after routing and extraction (R014) the eight slice pins lie
+       within 36 ps of each other (292.9 to 328.5 ps at SS), and the top's
+       flops 11.0 ps before the slices' flops. Flat func setup at SS missed
+       by 359.4 ps on the R011 top (R013), on channel nets that R014 fixed.
+       Flat timing has not been run through on R014.
    * - R9
      - The IR limit gives 2% to the top. At about 1.6 W/mm2 with one source
        point per bump, the top grid alone was estimated at 2.7%.

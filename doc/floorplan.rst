@@ -42,8 +42,10 @@ to 7, west to east, at a pitch of 125.28 um.
                                                       142.29
    ==============  =================================  =============  ==================================
 
-The plain channels between slices are 8.046 um wide and hold no cells besides
-taps. A margin of 2.43 um is left between slice 7 and the east edge. Global
+The plain channels between slices are 8.046 um wide. Besides taps they hold
+30 cells in R014, 12 OR gates of the east half station's read data merge
+and 18 buffers. A margin of 2.43 um is left between slice 7 and the east
+edge. Global
 placement holds the mid station to a window of the south channel 60 um
 wide, centred on the clock pin, each half station to such a window centred
 under its four slices (x 286.7 for slices 0 to 3, x 787.8 for slices 4 to

@@ -55,6 +55,8 @@ only for them.
    R012  top, 23.76 um channel, on R009 slice views   as R011
    R013  both levels from a clean checkout of         as R009 and R011, sign-off and own
          commit a5570b4 (``make signoff``)            checks
+   R014  top as R012, desc_valid hold 10 ps, on       as R011
+         R009 slice views
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

@@ -30,6 +30,7 @@ clock tree uses ideal clocks, so it is an estimate.
    R011  mrs          final, SPEF    -172.0    -562.2   +6.9      0         0      2,620.5     R009 views, clocks on M5 to M7
    R012  mrs          final, SPEF    -39.9     -797.1   +9.9      0         0      2,625.9     23.76 um channel (trial)
    R013  both         sign-off       -172.0    -562.2   +6.9      0         0      2,620.5     ``make signoff``, a5570b4, = R009, R011
+   R014  mrs          final, SPEF    -9.7      -41.6    +12.2     0         0      2,625.9     23.76 um channel; netlist joins scan_out
    ====  ===========  =============  ========  =======  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

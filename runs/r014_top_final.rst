@@ -70,3 +70,33 @@ The repair on extracted parasitics had brought them to -1.9 ps on its
 estimates of the nets it touched. The one slew pin is a scan return
 repeater (``wire3852/A``, 330.5 ps), whose input net the repair split
 with a BUFx2 over 147 um.
+
+4. Sign-off
+===========
+
+``signoff run signoff/mrs.toml --record`` on this database with the R009
+slice views and GDS ended in ``SIGNOFF FAIL mrs: 19 passed; failed:
+gatesim, equiv, rtl, structure, power, ir, clocks; open: slack,
+electrical, levels``. Setup missed by 9.7 ps at SS in func (7 of 7,263
+endpoints) and one pin by 10.5 ps of slew. Shift hold at ``scan_in``,
+which R011 missed by 55.4 ps, and the clock slew of the west half station's
+tree now pass, so the ``mrs:clocks`` row failed as having nothing under it.
+DRC, LVS, routing, grid, crossings and the bench passed.
+
+The failures in gatesim, equiv, rtl, structure, power and ir have one
+cause. The scan return repeaters were inserted with the port's net left on
+the slice pin. The written netlist names that net after the port, so it
+joined ``u_slice_7/scan_out[i]`` to the port's output buffer:
+
+.. code-block:: text
+
+   fail loop: 8 combinational loops not listed under [[allow]] what = "loop":
+     (output2304, scan_return_buffer_east_0, scan_return_buffer_west_0, ...)
+   fail drivers: 8 nets with drivers that can fight ...: scan_out[0], ...
+   error: the bench does not build: ... Wire inputs its own output, creating
+     circular logic (wire x=x)
+
+``make flat-timing`` stopped for the same reason, with 16 drivers partly
+annotated. The placement script now leaves the port on its net and puts
+the slice pin on a new one, and R015 is the run of that flow. The SLVT
+share, scan shift and floorplan checks were not run on this database.

@@ -2,19 +2,18 @@ name,figure,value
 mrs,bench_cycles,22446
 mrs,bench_ref_latency_cycles,18
 mrs,bench_throughput_pct,100
-mrs,cell_area_um2,2949.71
-mrs,core_area_um2,139572
-mrs,die_area_um2,140808
+mrs,cell_area_um2,2931.62
+mrs,core_area_um2,146285
+mrs,die_area_um2,147526
 mrs,excepted_endpoints,353
 mrs,exceptions,16
-mrs,hold_slack_ns,-0.055407
+mrs,hold_slack_ns,0.012152
 mrs,max_delays_ns,0.8333
 mrs,period_ns,0.8333
-mrs,power_mw,463.121
-mrs,setup_slack_ns,-0.172024
+mrs,setup_slack_ns,-0.009713
 mrs,synth_cells,12185
 mrs,timed_endpoints,18850
-mrs,wire_length_um,433407
+mrs,wire_length_um,412412
 mrs_slice,bench_cycles,22446
 mrs_slice,bench_ref_latency_cycles,18
 mrs_slice,bench_throughput_pct,100

@@ -211,16 +211,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
         error "scan_out\[$chain\] is not driven by u_slice_7 alone"
     }
     set y [expr {[$core yMin] + [ord::microns_to_dbu [expr {1.08 + 0.54 * $chain}]]}]
-    $port disconnect
+
+    # The port keeps its net, whose name the netlist gives the port. With
+    # that net left on the slice pin instead, the written netlist joined
+    # the slice pin to the port driver (R014).
+    set port_net $net
+    $slice_output disconnect
+    set net [odb::dbNet_create $block "scan_return_slice_$chain"]
+    $slice_output connect $net
     foreach side {east west} x [list $east_x $west_x] {
         set repeater [odb::dbInst_create $block $return_cell "scan_return_buffer_${side}_$chain"]
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_return_${side}_$chain"]
+        if {$side eq "east"} {
+            set net [odb::dbNet_create $block "scan_return_$chain"]
+        } else {
+            set net $port_net
+        }
         [$repeater findITerm Y] connect $net
     }
-    $port connect $net
 }
 global_connect
 

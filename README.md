@@ -10,17 +10,21 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R011: the west region, eight slices and the south channel](runs/r011_top_final.png)
+![Top after routing, run R014: the west region, eight slices and the south channel](runs/r014_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit ce4000e,
 which added a half station in the middle of each group of four slices and
-registered the FIFO pops at the slice's arbiter. The slice (`mrs_slice`,
-R009) passes every check of the sign-off command but one: its port skew is
-0.4 ps over the limit at SS. The top (R011) routes clean, passes DRC, LVS,
-equivalence with the RTL and static IR with the slices' power, and misses
-setup (-172.0 ps at SS), shift hold, slew and clock slew on the channel nets
-between its stations. Every miss stands in signoff/pending with its figure.
-SRAM timing and power rest on typical-only views and are estimates.
+registered the FIFO pops at the slice's arbiter. `make signoff` has been
+run from a clean checkout of commit a5570b4 (R013, 3 h 42 min) and
+reproduced the staged runs R009 and R011 figure for figure. The slice
+(`mrs_slice`, R009) passes every check of the sign-off command but one: its
+port skew is 0.4 ps over the limit at SS. The top of the current flow
+(R014) has a wider south channel and routes clean with setup 9.7 ps short
+at SS and one pin 10.5 ps over the slew limit, but its written netlist
+joins the last slice's scan outputs to their port buffers, which fails the
+netlist checks (section below). Every miss stands in signoff/pending with
+its figure. SRAM timing and power rest on typical-only views and are
+estimates.
 
 ## Targets and results
 
@@ -33,47 +37,53 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | OPEN, 26 passed, port skew 42.1 ps against 41.7 ps | R009 |
+| Slice sign-off | SIGNOFF PASS | OPEN, 26 passed, port skew 42.1 ps against 41.7 ps | R009, R013 |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +8.7 ps, +12.5 ps (estimate) | R009 |
 | Slice static IR drop | 0.5% at most | 0.285% (estimate) | R009 |
 | Slice clock insertion and skew at the flops, SS | | 293 ps, 85 ps | R009 |
 | Slice starting utilization | 53% | 53.07% | R009 |
-| Top sign-off | SIGNOFF PASS | open: slack, electrical, clocks, levels | R011 |
-| Top setup at SS, extracted | 0 ps at least | -172.0 ps (estimate) | R011 |
-| Top hold at FF (func), at SS (shift), extracted | 0 ps at least | +6.9 ps, -55.4 ps (estimate) | R011 |
-| Top slew at SS | 320 ps at most | 121 pins over, worst 589.6 ps | R011 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | -359.4 ps, -12.8 ps (estimate) | R011, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +632.6 ps, -48.5 ps (estimate) | R011, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | VDD 1.930%, VSS 2.269% (estimate) | R011 |
+| Top sign-off | SIGNOFF PASS | FAIL: gatesim, equiv, rtl, structure, power, ir (netlist of the scan returns); open: slack, electrical, levels | R014 |
+| Top setup at SS, extracted | 0 ps at least | -9.7 ps (estimate) | R014 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +12.2 ps (estimate) | R014 |
+| Top slew at SS | 320 ps at most | 1 pin over, 330.5 ps | R014 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | -359.4 ps, -12.8 ps (estimate); not run through on R014 | R013, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +632.6 ps, -48.5 ps (estimate) | R013, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | VDD 1.930%, VSS 2.269% (estimate); did not run on R014 | R011 |
 | Top power at the workload, TT | | 463.1 mW | R011 |
-| Top global route overflow, router markers, DRC | 0 | 0, 0, pass | R011 |
-| Top clock: slice pins, top flops minus slice flops, SS | | 301.1 to 329.2 ps, +7.3 ps | R011, final |
-| Channels between slices | 12 um at most | 8.046 um | R011 |
-| SLVT share | 25% at most | 15.7% slice, 18.2% top, 16.0% flat | R009, R011, `make slvt-share` |
+| Top global route overflow, router markers, DRC | 0 | 0, 0, pass | R014 |
+| Top clock: slice pins, top flops minus slice flops, SS | | 292.9 to 328.5 ps, -11.0 ps | R014, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R014 |
+| SLVT share | 25% at most | 15.7% slice, 18.2% top, 16.0% flat | R013, `make slvt-share` |
 | Cells a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,288 routed at depth 12 | R009 |
-| Top's own cells (estimate 12,000) | | 18,448 after repair | R011 |
+| Top's own cells (estimate 12,000) | | 18,602 after repair | R014 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
 | Line and branch coverage | 90% | 100%, 100% | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | `make scan-shift`, R009 |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R011, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | `make scan-shift`, R013 |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R013, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Top timing and slew (R011): the links between the stations cross up to
-  276 um of channel, and the mid station's spine output feeds both half
-  stations 500 um apart. The repair stage on extracted parasitics placed
-  its repeaters on estimates of the nets it created, and after the final
-  extraction 121 pins exceed the slew limit and setup misses by 172.0 ps.
-  The next step is a second round of extraction and repair, or repeaters
-  placed along the channel before routing, and a spine output for each half
-  station. Flat timing misses by 359.4 ps on the same nets.
-- Scan shift hold at the top misses by 55.4 ps from `scan_in[7]` to its
-  first flop, and four clock pins of the west half station's tree, which
-  also serves the west station 45 um away, exceed the clock slew limit at
-  TT (77.1 ps against 60 ps).
+- The top's written netlist in R014 joins `u_slice_7/scan_out[i]` to the
+  output buffer of port `scan_out[i]`. The scan return repeaters were put
+  in with the port's net left on the slice pin, and the netlist names that
+  net after the port. Gate simulation, equivalence, the RTL comparison,
+  structure, power and IR fail on it, and flat timing stops on 16 partly
+  annotated drivers. The placement script now keeps the port on its net
+  (run R015 of that flow has not been completed).
+- Top setup (R014) misses by 9.7 ps at SS on seven endpoints, from the west
+  station's count outputs to the count queues and from `copy_ready` to
+  slices 6 and 7. The repair on extracted parasitics had them at -1.9 ps on
+  its estimates. One scan return repeater's input is 10.5 ps over the slew
+  limit.
+- Flat timing on the current flow has not been run through. On the R011
+  top (R013) it missed func setup by 359.4 ps on the channel nets that R014
+  fixed, func hold at FF by 12.8 ps at the descriptor inputs, which the
+  flow now repairs 25 ps (data) and 10 ps (`desc_valid`) tighter for this
+  reason, and shift hold by 48.5 ps at `scan_in`, which the flow now
+  repairs.
 - The R009 slice's port skew is 42.1 ps against 41.7 ps: the FIFOs' write
   pointers, whose enables follow `copy_ready`, sit on a late clock leaf.
   Its clock tree has 85 ps of skew at the flops (R007: 60 ps). The top's
