@@ -75,6 +75,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # DONT_USE_CELLS after this file, so top.mk passes it on the command line.
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The repairs may size the scan flops that replaced the plain ones, since
+# a station's scan flop (SDFHx1) driving a long net was the last setup miss
+# of R017.
+export TOP_REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------

@@ -71,6 +71,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
-set_dont_use $::env(TOP_DONT_USE)
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 
 set block [ord::get_db_block]

@@ -292,7 +292,7 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use $::env(TOP_DONT_USE)
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 

@@ -40,6 +40,6 @@ source $::env(TOP_RC_TCL)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-set_dont_use $::env(TOP_DONT_USE)
+set_dont_use $::env(TOP_REPAIR_DONT_USE)
 
 set block [ord::get_db_block]

@@ -244,6 +244,85 @@ for {set chain 0} {$chain < 8} {incr chain} {
 global_connect
 
 # --------------------------------------------------------------------------
+# Slice input drivers
+# --------------------------------------------------------------------------
+# A net into several slices, or from a driver farther than a slice pitch
+# from its slice pin, gets a buffer of its own at each slice pin, in the
+# channel just outside the pin. Every pin then sees the driver of the
+# slice's budget on a short wire. From one driver for four slices the far
+# pin saw 750 ps of slew (R017), where the slice's timing view no longer
+# holds, and the repair did not act on it, since the view gives the pin no
+# slew limit. The nets from the buffers are kept out of the repairs.
+set slice_master [[ord::get_db] findMaster mrs_slice]
+set pin_cell     [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set pin_height   [$pin_cell getHeight]
+set pin_gap      [ord::microns_to_dbu 0.54]
+set pin_reach    [expr {[[lindex $slice_boxes 1] xMin] - [[lindex $slice_boxes 0] xMin]}]
+
+proc box_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set pin_buffers 0
+foreach net [$block getNets] {
+    set slice_pins {}
+    set source {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [box_center [[$iterm getInst] getBBox]]
+        }
+        if {[[$iterm getInst] getMaster] ne $slice_master} {
+            continue
+        }
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        lappend slice_pins $iterm
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set source [box_center [$bterm getBBox]]
+        }
+    }
+    if {[llength $slice_pins] == 0 || $source eq ""} {
+        continue
+    }
+    foreach iterm $slice_pins {
+        lassign [box_center [$iterm getBBox]] pin_x pin_y
+        set reach [expr {abs($pin_x - [lindex $source 0]) + abs($pin_y - [lindex $source 1])}]
+        if {[llength $slice_pins] == 1 && $reach <= $pin_reach} {
+            continue
+        }
+        set name [string map {[ _ ] {}} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+        set driver [odb::dbInst_create $block $pin_cell "slice_pin_buffer_$name"]
+        set slice_box [[$iterm getInst] getBBox]
+        set edges [lsort -integer -index 1 [list \
+            [list south [expr {$pin_y - [$slice_box yMin]}]] \
+            [list north [expr {[$slice_box yMax] - $pin_y}]] \
+            [list west  [expr {$pin_x - [$slice_box xMin]}]] \
+            [list east  [expr {[$slice_box xMax] - $pin_x}]]]]
+        switch [lindex $edges 0 0] {
+            south { $driver setLocation $pin_x [expr {[$slice_box yMin] - $pin_gap - $pin_height}] }
+            north { $driver setLocation $pin_x [expr {[$slice_box yMax] + $pin_gap}] }
+            west  { $driver setLocation [expr {[$slice_box xMin] - $pin_gap - [$pin_cell getWidth]}] $pin_y }
+            east  { $driver setLocation [expr {[$slice_box xMax] + $pin_gap}] $pin_y }
+        }
+        $driver setPlacementStatus PLACED
+        $iterm disconnect
+        set stub [odb::dbNet_create $block "slice_pin_$name"]
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $stub
+        $iterm connect $stub
+        $stub setDoNotTouch 1
+        incr pin_buffers
+    }
+}
+if {$pin_buffers == 0} {
+    error "no slice input is shared between slices"
+}
+global_connect
+
+# --------------------------------------------------------------------------
 # Port buffers and electrical repair
 # --------------------------------------------------------------------------
 
@@ -315,6 +394,7 @@ puts $report "west_members     $west_members"
 puts $report "mid_members      $mid_members"
 puts $report "half_members     $half_members"
 puts $report "link_members     $link_members"
+puts $report "pin_buffers      $pin_buffers"
 puts $report [format "slvt_pct         %.1f" [expr {100.0 * $slvt_cells / $own_cells}]]
 puts $report [format "cell_area_um2    %.1f" $cell_area]
 puts $report [format "row_area_um2     %.1f" $row_area]
