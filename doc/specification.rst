@@ -67,6 +67,11 @@ only for them.
          last repair                                  signed off
    R019  top R017's repair with long wires repeated   repair after extraction, GDS, flat
          (trial)                                      timing
+   R020  both levels by make in an empty build        as R009 and R011, sign-off and flat
+         folder, a buffer at each shared or long      timing
+         slice input
+   R021  top R020 with long wires split and           repair after extraction, GDS,
+         ``copy_ready`` hold cells in the last repair sign-off and flat timing
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -367,19 +372,20 @@ The queues and the measured sizes are listed below.
    Placed cells, a slice       17,225, 3,383.5 um2             R002, section 3.2
    Routed cells, a slice       20,009, 3,939.7 um2             R018, estimate was 24,000
    Cells of the top            12,185 after synthesis          R017, estimate was 12,000
-   Routed own cells, top       18,714                          R017
-   Routed cells, stage         178,786                         R017 with R018, estimate was
+   Routed own cells, top       20,249                          R021
+   Routed cells, stage         180,321                         R021 with R018, estimate was
                                                                about 204,000
    ==========================  ==============================  ==============================
 
 The planned sizes are corrected to the measured counts above. The stage
-holds 8 x 20,009 + 18,714 = 178,786 routed cells, 12% under the estimate
+holds 8 x 20,009 + 20,249 = 180,321 routed cells (R021), 12% under the estimate
 of about 204,000. A slice comes to 20,009 cells at ``FIFO_DEPTH`` 12, the
 largest depth allowed, because one FIFO entry costs about 134 cells and no
 logic is added to reach a size (section 3.2). The top's own cells exceed
 their estimate of 12,000, because 2,300 of them are port buffers, about
-2,800 are scan flops and the rest of the growth is repair and hold buffers
-along the 1 mm south channel. The locked planned sizes (48,000 a slice,
+2,800 are scan flops, 908 drive the slices' shared and long inputs
+(section 6.1) and the rest of the growth is repair and hold buffers along
+the 1 mm south channel. The locked planned sizes (48,000 a slice,
 24,000 at the top) are ceilings, and the synthesized counts lie within
 them.
 
@@ -560,6 +566,16 @@ Note*, section 2:
    the west region and the mid station, because from the west region its
    paths to the mid station crossed 480 um of channel and missed setup by
    up to 184 ps at global route (R010).
+
+Every slice input on a net that feeds several slices, or whose driver lies
+more than a slice pitch away, is driven by a BUFx2 of its own placed just
+outside the pin, which is the driving cell that the slice's budgets
+assume. The station nets end at these buffers and are repaired like any
+other net. Without them one inverter drove the spine pins of a half
+station's four slices over about 300 um, the far pin saw 750 ps of slew,
+and flat timing missed setup by 144.7 ps (R017). The top's own timing did
+not show it, because the slice's timing view gives its pins no slew limit
+and its setup tables do not reach that slew.
 
 West of the mid station the south channel carries the spine (65), the
 register bus out (54 with eight requests) and back (33), the credits and
@@ -869,9 +885,9 @@ within 24.9 ps of the mean at SS, against the limit of 5% of the period
    FF      148       173        198       50
    ======  ========  =========  ========  ========
 
-After routing and extraction, the top's tree (R017) reaches the eight slice
-pins between 295.1 and 318.6 ps at SS, and the top's own registers' mean
-equals the slices' registers' mean (596.1 ps).
+After routing and extraction, the top's tree (R021) reaches the eight slice
+pins between 286.4 and 318.4 ps at SS, and the top's own registers' mean
+lies 8.0 ps before the slices' registers' mean (591.5 ps).
 
 9. Power
 ========

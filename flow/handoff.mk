@@ -27,13 +27,17 @@ HANDOFF_CORNERS  = slow typical fast
 RUN_ID          ?= unrecorded
 
 # Each level names its design, the folder of its final databases and the
-# folder of its abstract and timing views. Another level, such as the slice
-# after an ECO, is added to the list with the same three settings.
-HANDOFF_LEVELS ?= mrs_slice mrs
+# folder of its abstract and timing views. The slice after the late change
+# is handed off beside the frozen one.
+HANDOFF_LEVELS ?= mrs_slice mrs mrs_slice_eco
 
 mrs_slice_handoff_design = mrs_slice
 mrs_slice_handoff_build  = build/mrs_slice
 mrs_slice_handoff_views  = build/mrs_slice/views
+
+mrs_slice_eco_handoff_design = mrs_slice
+mrs_slice_eco_handoff_build  = build/mrs_slice_eco
+mrs_slice_eco_handoff_views  = build/mrs_slice_eco/views
 
 mrs_handoff_design = mrs
 mrs_handoff_build  = build/mrs

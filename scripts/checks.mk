@@ -31,6 +31,10 @@ power-sources:
 slvt-share:
 	python3 scripts/check_slvt.py --slice build/mrs_slice/final.v --top build/mrs/final.v
 
+.PHONY: slvt-share-eco
+slvt-share-eco:
+	python3 scripts/check_slvt.py --slice build/mrs_slice_eco/final.v --top build/mrs/final.v
+
 # --------------------------------------------------------------------------
 # Flat timing of the top and its slices
 # --------------------------------------------------------------------------
@@ -64,3 +68,9 @@ $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%:
 	    echo "flat timing: FAIL, $* exit status $$status, see $$log"; exit 1; \
 	fi; \
 	grep -q '^flat timing: pass' $$log || { echo "flat timing: FAIL, no pass line in $$log"; exit 1; }
+
+# The top with eight slices after the late change
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	+$(MAKE) --no-print-directory -k flat-timing FLAT_SLICE_NETLIST=build/mrs_slice_eco/final.v \
+	    FLAT_SLICE_SPEF=build/mrs_slice_eco/final.spef FLAT_TIMING_BUILD=build/flat_timing_eco

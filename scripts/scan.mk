@@ -19,3 +19,7 @@ SCAN_SLICE_NETLIST ?= build/mrs_slice/final.v
 .PHONY: scan-shift-top
 scan-shift-top:
 	bash scripts/scan_shift.sh --top $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+
+.PHONY: scan-shift-top-eco
+scan-shift-top-eco:
+	bash scripts/scan_shift.sh --top $(SCAN_TOP_NETLIST) build/mrs_slice_eco/final.v

@@ -58,9 +58,92 @@ foreach inst [$block getInsts] {
 # As in the earlier stages, scan_en is free during hold repair only, and
 # hold buffers stay out of SLVT.
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN_PCT)
+
+# Long wires over the slew target
+# The repair judges a long net's buffering on the platform's wire estimate,
+# and left two spine nets of the channel at 327.2 and 320.7 ps on the
+# extracted wires (R020). Every load of a net longer than 60 um that is
+# still over the repair's target gets a buffer half way from the driver.
+set slew_target [expr {320.0 * (100 - $::env(TOP_SLEW_MARGIN_PCT)) / 100.0}]
+set long_span   [ord::microns_to_dbu 60]
+set slow_loads  {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $long_span} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] slew_max] > $slew_target} {
+            lappend slow_loads [list $net $iterm]
+        }
+    }
+}
+
+foreach entry $slow_loads {
+    lassign $entry net iterm
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set from [[$driver getInst] getBBox]
+    set to   [[$iterm getInst] getBBox]
+    set x [ord::dbu_to_microns [expr {([$from xMin] + [$to xMin]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$from yMin] + [$to yMin]) / 2}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -load_pins [get_pins [$iterm getName]] -location [list $x $y] -buffer_name slew_buffer
+}
+puts "eco: [llength $slow_loads] long-wire loads over $slew_target ps buffered"
+
+# Flat hold at copy_ready comes out 45 ps below the top's own check
+# (R020: +43.6 ps at the top, -1.4 ps flat, into slice 3). The budget's
+# reference register lies 30 ps earlier at FF over every flat register
+# than over the top's own, as at the descriptor inputs, and the slice's
+# view gives 14 ps more hold margin than its netlist. This repair therefore
+# times those inputs 40 ps tighter for hold.
+set_input_delay {*}[at_mean_arrival clk] -min -40.0 [get_ports {copy_ready[*]}]
+
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+
+# Hold at the slice pins
+# The hold repair leaves a slice's input pin under its margin (RSZ-0064 at
+# u_slice_3/copy_ready[3]), so each copy_ready pin still short of it gets
+# a buffer just ahead of it, up to three, while its setup keeps 20 ps.
+# The buffers are kept out of the setup repair that follows.
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mrs_slice"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match copy_ready* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [get_pins [$iterm getName]]
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu 0.54]}]]
+        for {set stage 0} {$stage < 3} {incr stage} {
+            if {[get_property $pin slack_min] >= $::env(TOP_HOLD_MARGIN_PS) || [get_property $pin slack_max] < 20.0} {
+                break
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+                -buffer_name hold_delay
+            incr delay_cells
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match hold_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "eco: $delay_cells delay buffers at slice pins"
+
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $::env(TOP_REPAIR_DONT_USE)
 set_case_analysis 0 [get_ports scan_en]

@@ -84,14 +84,17 @@ $(TOP_BUILD)/cts.odb: $(MRS_ROOT)/flow/common/clock.tcl
 # Clock tree, routing and final stage
 # --------------------------------------------------------------------------
 
-# One session a stage with both corners: name, input, script. A timing
-# command that found no object leaves no database.
+# One session a stage with both corners: name, input, script, and a script
+# of a second session on the written database. A timing command that found
+# no object leaves no database.
 define top_back_stage
 $(TOP_BUILD)/$(1).odb: $(2) $(MRS_TOP_DIR)/$(3).tcl $(MRS_TOP_DIR)/corners.tcl $(MRS_TOP_DIR)/balance.tcl \
                        $(MRS_TOP_DIR)/figures.tcl $(MRS_TOP_DIR)/config.mk $(SLICE_LIB_FAST)
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	TOP_INPUT=$(2) TOP_OUTPUT=$$@ $(OPENROAD_STAGE) $(MRS_TOP_DIR)/$(3).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log
 	@! grep -n 'STA-0[0-9]*\].*not found' $(TOP_LOGS)/$(1).log
+	$(if $(4),TOP_INPUT=$$@ TOP_OUTPUT=$$@ $(OPENROAD_STAGE) $(MRS_TOP_DIR)/$(4).tcl 2>&1 | tee $(TOP_LOGS)/$(4).log)
+	$(if $(4),@! grep -n 'STA-0[0-9]*\].*not found' $(TOP_LOGS)/$(4).log)
 
 mrs-$(1): $(TOP_BUILD)/$(1).odb
 endef
@@ -100,7 +103,12 @@ $(eval $(call top_back_stage,cts,$(TOP_BUILD)/place.odb,cts))
 $(eval $(call top_back_stage,rebalance,$(TOP_BUILD)/cts.odb,rebalance))
 $(eval $(call top_back_stage,route,$(TOP_BUILD)/rebalance.odb,route))
 $(eval $(call top_back_stage,eco,$(TOP_BUILD)/route.odb,eco))
-$(eval $(call top_back_stage,final,$(TOP_BUILD)/eco.odb,finish))
+$(eval $(call top_back_stage,final,$(TOP_BUILD)/eco.odb,finish,vt_swap))
+
+
+# The final stage's second session works on the written database and SPEF,
+# since an extraction in it would drop the router's patches.
+$(TOP_BUILD)/final.odb: $(MRS_TOP_DIR)/vt_swap.tcl
 
 # Clock report, one corner a session: stage, corner
 define top_clock_report

@@ -1,0 +1,71 @@
+# ==========================================================================
+# vt_swap.tcl
+# Supply pins and threshold voltage of the last delay buffers
+# ==========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+set reports $::env(TOP_REPORTS)
+set build   [file dirname $::env(TOP_OUTPUT)]
+
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Supply pins
+# --------------------------------------------------------------------------
+
+# The last repair holds its delay buffers at the slice pins with
+# dont_touch, which global_connect also skips, so they are released here.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+global_connect
+
+# --------------------------------------------------------------------------
+# Threshold voltage swap
+# --------------------------------------------------------------------------
+
+# A delay buffer of the last repair whose setup slack at its slice pin is
+# under 5 ps on the extracted wires takes the LVT cell of the same size
+# (R021: -1.3 ps at u_slice_2/copy_ready[2]). A swap between flavours
+# keeps the footprint and the wires, so the SPEF stands. This session
+# makes no extraction, which would drop the router's patches.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match hold_delay* [$inst getName]]} {
+        continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slack_max] < 5.0} {
+        set faster [regsub {_R$} [[$inst getMaster] getName] _L]
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+    }
+}
+puts "vt_swap: $swapped delay buffers swapped to LVT"
+
+# --------------------------------------------------------------------------
+# Final database and reports
+# --------------------------------------------------------------------------
+
+write_db  $::env(TOP_OUTPUT)
+write_def $build/final.def
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/final.v
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+top_figures $reports/final.txt [list vt_swapped $swapped]
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $reports/final_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $reports/final_hold_paths.rpt
