@@ -902,7 +902,7 @@ each as source points along the M9 straps under its pad.
 The static IR drop is limited to 3% per rail. The drops of the two levels
 add, so the limit is shared as 2.5% at the top and 0.5% inside a slice.
 The slice's drop is 0.286% (R018). The top's drop is 1.932% on VDD and
-2.266% on VSS (R017), with the slices' power included, 463.2 mW in all at
+2.267% on VSS (R021), with the slices' power included, 463.4 mW in all at
 the workload, or 3.1 W/mm2 (estimate). The 50 um bump lattice therefore
 keeps the top within its share.
 

@@ -38,13 +38,13 @@ database, at 14 threads (27 minutes). Two steps were added to the repair.
    eco: 6 delay buffers at slice pins
    eco: 271 cells new, resized or moved, 557 nets to route again
 
-.. table:: Top after its final stage, R020 against R021 (ps)
+.. table:: Top after its final stage, R020 against R021 with its LVT swap (ps)
 
    =====  ======  =========  ========  =========  ==========  ==========
    Run    Cells   Setup SS   Hold FF   Slew pins  Flat setup  Flat hold
    =====  ======  =========  ========  =========  ==========  ==========
    R020   20,200  +0.3       +12.0     2          +0.33       -1.38
-   R021   20,249  +2.1       +12.1     0          -1.64       +4.85
+   R021   20,249  +4.1       +12.1     0          -1.64       +4.85
    =====  ======  =========  ========  =========  ==========  ==========
 
 Both slew pins are gone, and flat hold in ``func`` passes. Flat shift
@@ -64,7 +64,11 @@ to slice 0, the slice farthest from it:
 About 270 ps of the path is wire from the half station to slice 0's pin,
 and the slice's two hold cells behind the pin take 154 ps. In R020 the
 same family of paths met by 0.33 ps, so both runs sit within 2 ps of the
-limit, and the reroute decides the sign. The slice pins of a half station
+limit, and the reroute decides the sign. The top's own timing with the
+slice's view gives this pin +78.5 ps, so no repair at the top sees the
+path: the view's data arrival at the pin is 62 ps earlier than the flat
+one and its required time 17 ps later. That difference is not explained
+yet. The slice pins of a half station
 lie up to 300 um from it, so the cure is a station nearer slice 0 or a
 shorter hold chain behind the slice's spine pins, either of which needs
 another run.
@@ -90,3 +94,27 @@ patches, and the swap keeps every wire.
 The top's clock is as in R020: the top's registers spread over 38.8 ps at
 SS, the slice pins lie between 286.4 and 318.4 ps, and the top's register
 mean lies 8.0 ps before the slices'.
+
+3. Sign-off
+===========
+
+``signoff run signoff/mrs.toml --record`` on R021 after the swap, with the
+R020 slice views and GDS, signed the top off. Setup is +0.7 ps at SS on
+``copy_ready[30]`` into slice 7, hold +12.7 ps at FF, the worst slew
+307.9 ps, the drop 1.932% on VDD and 2.267% on VSS, and the power at the
+workload 463.4 mW (TT, estimate). The figures in runs/signoff.csv are
+those of this run.
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=3180.7 ... power_mw=463.38 period_ns=0.8333 setup_slack_ns=0.000703 hold_slack_ns=0.012676 ...
+   SIGNOFF PASS mrs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on R021 with the R020 slice passed, apart from
+flat functional setup: the floorplan checks of both levels, the
+four-state reset simulation (657 clk and 110 clk_csr edges), the SLVT
+share (15.95% a slice, 16.49% the top, 16.01% flat), the scan shift of the
+slice (8 of 8 chains, 6,302 flops) and of the flat top (9 of 9 chains,
+53,536 flops).
+
+.. image:: r021_top_final.png

@@ -107,12 +107,14 @@ mrs_slice_eco-route: $(MRS_SLICE_ECO_BUILD)/route.odb
 # Repair on extracted parasitics
 # --------------------------------------------------------------------------
 mrs_slice_eco_repair_inputs = $(MRS_SLICE_ECO_BUILD)/route.odb $(mrs_slice_eco_common) \
-                              flow/mrs_slice_eco/eco.tcl flow/mrs_slice_eco/reroute.tcl
+                              flow/mrs_slice_eco/extract.tcl flow/mrs_slice_eco/eco.tcl \
+                              flow/mrs_slice_eco/reroute.tcl
 
 $(MRS_SLICE_ECO_BUILD)/eco.hash: $(MRS_SLICE_ECO_BUILD)/route.odb FORCE
 	$(call content_stamp,$(mrs_slice_eco_repair_inputs),$(mrs_slice_eco_settings))
 
 $(MRS_SLICE_ECO_BUILD)/eco.odb: $(MRS_SLICE_ECO_BUILD)/eco.hash
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before)
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,eco)
 
 .PHONY: mrs_slice_eco-eco

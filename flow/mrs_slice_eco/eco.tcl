@@ -4,7 +4,6 @@
 # ==========================================================================
 
 source $::env(PROJECT_ROOT)/flow/common/libraries.tcl
-source $::env(PROJECT_ROOT)/flow/mrs_slice/figures.tcl
 source $::env(PROJECT_ROOT)/flow/mrs_slice_eco/reroute.tcl
 
 set build $::env(SLICE_BUILD)
@@ -18,14 +17,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # --------------------------------------------------------------------------
 # Extracted parasitics
 # --------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/eco_before.spef
+# From the extraction session, so the frozen wires keep their patches
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/eco_before.spef
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_before_electrical.rpt
-slice_figures $build/eco_before.rpt
 
 # --------------------------------------------------------------------------
 # Repair
@@ -39,8 +34,34 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# repair_timing -hold can give up on a few endpoints (RSZ-0064). Each cell
+# pin that still misses gets a delay cell right in front of it, for up to
+# three rounds.
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+    set misses [find_timing_paths -path_delay min -scenes fast -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $misses]} {
+        break
+    }
+    foreach path_end $misses {
+        set pin [get_full_name [$path_end pin]]
+        if {[string first / $pin] < 0} {
+            continue
+        }
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+            -buffer_name eco_hold_[incr hold_cells] -net_name eco_hold_net_$hold_cells
+    }
+}
+puts "eco: $hold_cells delay cells in front of hold misses that repair left"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# Estimates on the repaired nets read optimistic against the extraction
+# that follows, as in the frozen slice's own round, so setup aims 10 ps
+# above the limit. Frozen buffers are kept, since a removed cell counts
+# against the kept placement.
+repair_timing -setup -setup_margin 10 -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal
 
 # Only new and resized cells are legalized
 set legalized [eco_legalize $before]
@@ -57,7 +78,35 @@ global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-set markers [eco_route_changed $build/eco_drc.rpt $build/eco.guide]
+# A marker that the route stage left can sit where held wires leave the
+# router a single track (an M3 wire against a supply via stack). Its nets
+# are routed again here, with the low wires over the cells within 1 um of
+# it released.
+set route_cells [eco_changed_cells $before]
+set report [open $build/route_drc.rpt r]
+while {[gets $report line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {
+            expr {round($value * $dbu)}
+        }] x1 y1 x2 y2
+        foreach inst [[ord::get_db_block] getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 &&
+                ![[$inst getMaster] isBlock]} {
+                lappend route_cells $inst
+            }
+        }
+    }
+}
+close $report
+set markers [eco_route_changed $build/eco_drc.rpt $build/eco.guide [lsort -unique $route_cells]]
 check_placement -verbose
 
 # --------------------------------------------------------------------------

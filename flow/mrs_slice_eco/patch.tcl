@@ -351,19 +351,114 @@ proc eco_truth {side net {root 0}} {
 
 # Whether the patched and frozen nets compute the same function of their
 # cuts, with frozen nets replaced by patched ones as SUBSTITUTIONS give
-# (frozen net, patched net, and so on). Up to 24 cuts this is a proof; past
-# that it rests on random patterns, and the sign-off equivalence check is
-# the proof.
-proc eco_same_truth {patched_net frozen_net root {substitutions {}} {limit 64}} {
-    set same 0
-    foreach ::shared_cuts {0 1} {
-        if {[eco_same_truth_cuts $patched_net $frozen_net $root $substitutions $limit]} {
-            set same 1
-            break
+# (frozen net, patched net, and so on), proved by every pattern of at most
+# LIMIT cuts. Random patterns would miss a counter's long carry, so a
+# comparison of more cuts fails.
+proc eco_same_truth {patched_net frozen_net root {substitutions {}}} {
+    set same [eco_same_truth_cuts $patched_net $frozen_net $root $substitutions 24]
+    if {$same == -1} {
+        set ::shared_cuts 1
+        set same [eco_same_truth_cuts $patched_net $frozen_net $root $substitutions 24]
+        set ::shared_cuts 0
+    }
+    if {$same == -1} {
+        set same [eco_abc_same [list [list $patched_net $frozen_net $root]] $substitutions]
+    }
+    return [expr {$same == 1}]
+}
+
+# --------------------------------------------------------------------------
+# Proofs of more cuts
+# --------------------------------------------------------------------------
+# Past 24 cuts a truth table is too large. The two sides' cones of PAIRS
+# (patched net, frozen net, root) are then written as BLIF, with the cuts
+# as inputs, and ABC's combinational equivalence check proves them.
+set abc_runs 0
+proc eco_onset {master pin pins} {
+    global functions onsets truth_mask
+    if {[info exists onsets($master,$pin,$pins)]} {
+        return $onsets($master,$pin,$pins)
+    }
+    set saved [expr {[info exists truth_mask] ? $truth_mask : 1}]
+    set truth_mask 1
+    set rows ""
+    for {set value 0} {$value < (1 << [llength $pins])} {incr value} {
+        set row ""
+        set index 0
+        foreach input $pins {
+            set v($input) [expr {($value >> $index) & 1}]
+            append row $v($input)
+            incr index
+        }
+        if {[expr $functions($master,$pin)]} {
+            append rows [expr {[llength $pins] ? "$row 1" : "1"}] \n
         }
     }
-    set ::shared_cuts 0
-    return $same
+    set truth_mask $saved
+    set onsets($master,$pin,$pins) $rows
+    return $rows
+}
+
+proc eco_blif_node {side net root substitutions} {
+    global blif drivers cells
+    if {!$root} {
+        if {$side eq "frozen" && [dict exists $substitutions [eco_source frozen $net]]} {
+            return [eco_blif_node patched [dict get $substitutions [eco_source frozen $net]] 0 $substitutions]
+        }
+        set leaf [eco_leaf $side $net]
+        if {$leaf ne ""} {
+            if {![dict exists $blif(inputs) $leaf]} {
+                dict set blif(inputs) $leaf i[dict size $blif(inputs)]
+            }
+            return [dict get $blif(inputs) $leaf]
+        }
+        set net [eco_source $side $net]
+        if {[info exists blif(node,$side,$net)]} {
+            return $blif(node,$side,$net)
+        }
+    }
+    lassign $drivers($side,$net) - gate pin
+    lassign $cells($side,$gate) master - inputs
+    set names [lmap {input from} $inputs {eco_blif_node $side $from 0 $substitutions}]
+    set node n[incr blif(count)]
+    append blif(text) ".names [join $names] $node\n" [eco_onset $master $pin [dict keys $inputs]]
+    if {!$root} {
+        set blif(node,$side,$net) $node
+    }
+    return $node
+}
+
+proc eco_abc_same {pairs substitutions} {
+    global blif build abc_runs
+    set blif(inputs) {}
+    set blif(count) 0
+    set texts {}
+    foreach side {patched frozen} at {0 1} {
+        array unset blif node,*
+        set blif(text) ""
+        set index 0
+        foreach pair $pairs {
+            set node [eco_blif_node $side [lindex $pair $at] [lindex $pair 2] [expr {$side eq "frozen" ? $substitutions : {}}]]
+            append blif(text) ".names $node o$index\n1 1\n"
+            incr index
+        }
+        lappend texts $blif(text)
+    }
+    set files {}
+    foreach side {patched frozen} text $texts {
+        set file $build/cec_$side.blif
+        set out [open $file w]
+        puts $out ".model cone"
+        puts $out ".inputs [dict values $blif(inputs)]"
+        puts $out ".outputs [lmap index [lsearch -all $pairs *] {string cat o $index}]"
+        puts -nonewline $out $text
+        puts $out ".end"
+        close $out
+        lappend files $file
+    }
+    incr abc_runs
+    catch {exec yosys-abc -c "cec [join $files]" 2>@1} result
+    return [expr {[string match "*Networks are equivalent*" $result] ? 1 : 0}]
 }
 
 proc eco_same_truth_cuts {patched_net frozen_net root substitutions limit} {
@@ -372,7 +467,7 @@ proc eco_same_truth_cuts {patched_net frozen_net root substitutions limit} {
     foreach {side net top} [list patched $patched_net $root frozen $frozen_net $root] {
         set below [eco_support $side $net $limit $top]
         if {$below eq ""} {
-            return 0
+            return -1
         }
         foreach leaf $below {
             dict set support $leaf 1
@@ -385,7 +480,7 @@ proc eco_same_truth_cuts {patched_net frozen_net root substitutions limit} {
     }
     set support [dict keys $support]
     if {[llength $support] > $limit} {
-        return 0
+        return -1
     }
     for {set set 0} {$set < [eco_pattern_sets $support]} {incr set} {
         eco_load_patterns $support $set
@@ -396,19 +491,17 @@ proc eco_same_truth_cuts {patched_net frozen_net root substitutions limit} {
             return 0
         }
     }
-    if {[llength $support] > 24} {
-        incr ::simulated
-    }
     return 1
 }
 
 # Input patterns for the cuts of SUPPORT, in sets of one bit a pattern.
 # Up to 24 cuts every pattern is given: all of the first 14 in each set,
-# and one value of the others a set. Past that, four sets of 16,384 random
-# patterns stand in, from a fixed seed.
+# and one value of the others a set. Past that, eight sets of 4,096 random
+# patterns stand in, from a fixed seed. Most sets lean towards ones or
+# zeros, so that long carries and wide compares come true.
 set simulated 0
 proc eco_pattern_sets {support} {
-    expr {[llength $support] > 24 ? 4 : 1 << max(0, [llength $support] - 14)}
+    expr {[llength $support] > 24 ? 8 : 1 << max(0, [llength $support] - 14)}
 }
 
 proc eco_load_patterns {support set} {
@@ -416,16 +509,17 @@ proc eco_load_patterns {support set} {
     array unset truth_memo
     set truth_leaves {}
     if {[llength $support] > 24} {
-        set truth_mask [expr {(1 << 16384) - 1}]
+        set truth_mask [expr {(1 << 4096) - 1}]
+        set bias [lindex {0.5 0.5 0.9 0.1 0.97 0.03 0.995 0.005} $set]
         set index 0
         foreach leaf $support {
             if {![info exists random_patterns($set,$index)]} {
                 expr {srand(1 + 1000 * $set + $index)}
-                set digits ""
-                for {set word 0} {$word < 512} {incr word} {
-                    append digits [format %08x [expr {int(rand() * 4294967296)}]]
+                set bits ""
+                for {set bit 0} {$bit < 4096} {incr bit} {
+                    append bits [expr {rand() < $bias}]
                 }
-                set random_patterns($set,$index) [expr "0x$digits"]
+                set random_patterns($set,$index) [expr "0b$bits"]
             }
             dict set truth_leaves $leaf $random_patterns($set,$index)
             incr index
@@ -453,11 +547,11 @@ proc eco_load_patterns {support set} {
 }
 
 set changed_anchors [lmap net $changed_anchors {
-    expr {[eco_same_truth $net $net 1 {} 24] ? [continue] : $net}
+    expr {[eco_same_truth $net $net 1] ? [continue] : $net}
 }]
 set changed_endpoints [lmap entry $changed_endpoints {
     lassign $entry name pin net
-    expr {[eco_same_truth $net [dict get [lindex $cells(frozen,$name) 2] $pin] 0 {} 24] ? [continue] : $entry}
+    expr {[eco_same_truth $net [dict get [lindex $cells(frozen,$name) 2] $pin] 0] ? [continue] : $entry}
 }]
 
 # --------------------------------------------------------------------------
@@ -567,9 +661,17 @@ proc eco_substitution_holds {frozen patched} {
         }
         set patched_inputs [lindex $cells(patched,[dict get $patched_by_base [eco_base_name $name]]) 2]
         set frozen_inputs [lindex $cells(frozen,$name) 2]
-        if {![eco_same_truth [dict get $patched_inputs $pin] [dict get $frozen_inputs $pin] 0 [list $frozen $patched]]} {
+        set pair [list [dict get $patched_inputs $pin] [dict get $frozen_inputs $pin] 0]
+        set same [eco_same_truth_cuts {*}$pair [list $frozen $patched] 24]
+        if {$same == 0} {
             return 0
         }
+        if {$same == -1} {
+            lappend large $pair
+        }
+    }
+    if {[info exists large]} {
+        return [eco_abc_same $large [list $frozen $patched]]
     }
     return 1
 }
@@ -591,6 +693,9 @@ proc eco_fitting {patched_net frozen_net frozen candidates} {
         }
     }
     set support [dict keys $support]
+    if {[llength $support] > 24} {
+        incr ::simulated
+    }
     set source [eco_source frozen $frozen]
     for {set set 0} {$set < [eco_pattern_sets $support]} {incr set} {
         eco_load_patterns $support $set
@@ -703,7 +808,7 @@ dict for {frozen patched} $substitutions {
     }
 }
 puts "patch: [dict size $substitutions] substitutions mend [dict size $mended] endpoints"
-puts "patch: $simulated comparisons of more than 24 cuts rest on random patterns"
+puts "patch: $simulated candidate searches over more than 24 cuts used random patterns, $abc_runs proofs ran in ABC"
 
 # --------------------------------------------------------------------------
 # Matching
@@ -996,9 +1101,11 @@ proc eco_copy_gate {name} {
 
 # The database net for a patched netlist's net: the anchor of that name, its
 # matched frozen net, a frozen net of the same cone number that keeps its
-# function, a new flop's output, else the output of a copy of its gate.
+# function, a new flop's output, else the output of a copy of its gate. A
+# substituted frozen net counts only once its loads have moved, because
+# until then its net still carries the old logic.
 proc eco_db_net {net} {
-    global db_nets drivers cells frozen_by_cone anchor copy_count match_patched
+    global db_nets drivers cells frozen_by_cone anchor copy_count match_patched substituted moved_to
     if {[info exists db_nets($net)]} {
         return $db_nets($net)
     }
@@ -1019,7 +1126,8 @@ proc eco_db_net {net} {
     }
     set cone [eco_cone patched $net]
     set candidates {}
-    if {[info exists match_patched($net)]} {
+    if {[info exists match_patched($net)] &&
+        (![info exists substituted($match_patched($net))] || [info exists moved_to($match_patched($net))])} {
         lappend candidates $match_patched($net)
     }
     if {[info exists frozen_by_cone($cone)] && ![eco_changes $frozen_by_cone($cone)]} {
@@ -1101,36 +1209,85 @@ foreach entry $changed_endpoints {
 }
 set redriven $changed_anchors
 
-# A substituted frozen net hands its loads to the patched net's logic, and
-# its driver is left for the sweep.
+# Whether a frozen net's own driver is in the database, so its database
+# net carries nothing else. Where repair removed a synthesis buffer, the
+# net ahead of it serves other loads too.
+proc eco_exclusive {net} {
+    global drivers
+    lassign $drivers(frozen,$net) role name
+    expr {$role ne "port" && [[ord::get_db_block] findInst $name] ne "NULL"}
+}
+
+# Moves the frozen loads of NET, behind any synthesis buffers, to NEW_NET
+proc eco_move_loads {net new_net} {
+    global old_nets
+    set block [ord::get_db_block]
+    foreach load [eco_loads $net] {
+        lassign $load name pin
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "patch: load $name of $net is not in the database"
+        }
+        set iterm [$inst findITerm $pin]
+        lappend old_nets [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+}
+
+# A changed anchor keeps its database net where that is its own, and a copy
+# of its patched gate drives it. Else the copy gets a net of its own and
+# the anchor's frozen loads move to it. Nets are settled before any logic
+# is built, because the copies may read each other.
 set old_nets {}
 set old_drivers {}
+set anchor_count 0
+foreach net $redriven {
+    if {[eco_exclusive $net]} {
+        set db_nets($net) [eco_frozen_db_net $net]
+    } else {
+        set db_nets($net) [odb::dbNet_create $block eco_anchor_[incr anchor_count]]
+        set moved_to($net) $db_nets($net)
+    }
+}
+
+# A substituted frozen net hands its loads to the patched net's logic, and
+# its driver is left for the sweep.
 dict for {frozen patched} $substitutions {
     set db_net [eco_frozen_db_net $frozen]
     if {$db_net eq ""} {
         error "patch: substituted net $frozen has no driver in the database"
     }
     set new_net [eco_db_net $patched]
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $new_net
+    if {[eco_exclusive $frozen]} {
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $new_net
+            }
         }
+        lappend old_nets [$db_net getName]
+    } else {
+        eco_move_loads $frozen $new_net
     }
     set moved_to($frozen) $new_net
-    lappend old_nets [$db_net getName]
 }
+
 foreach net $redriven {
     lassign $drivers(patched,$net) role name pin
     if {$role ne "gate"} {
         error "patch: anchor $net is driven by $role $name, not by a gate"
     }
-    set db_net [eco_db_net $net]
-    set old_driver [$db_net getFirstOutput]
+    set db_net $db_nets($net)
     set inst [eco_copy_gate $name]
-    if {$old_driver ne "NULL"} {
-        $old_driver disconnect
-        lappend old_drivers [$old_driver getInst]
+    if {[eco_exclusive $net]} {
+        set old_driver [$db_net getFirstOutput]
+        if {$old_driver ne "NULL"} {
+            $old_driver disconnect
+            lappend old_drivers [$old_driver getInst]
+        }
+    } else {
+        eco_move_loads $net $db_net
     }
     [$inst findITerm $pin] connect $db_net
 }
@@ -1159,8 +1316,11 @@ puts "patch: $in_place frozen nets change in place, [llength $rewires] pins rewi
 # --------------------------------------------------------------------------
 # A cell whose outputs no longer reach a load is removed, and its inputs
 # are looked at in turn. Only the old cones are searched, so the tree's
-# dummy loads and other cells with open outputs stay.
+# dummy loads and other cells with open outputs stay. The global router
+# crashes on nets destroyed while it follows the edits (updateDirtyRoutes),
+# so empty nets go after its incremental run.
 set removed_cells 0
+set dead_nets {}
 set dead $old_drivers
 while {[llength $old_nets] || [llength $dead]} {
     if {[llength $dead]} {
@@ -1177,7 +1337,7 @@ while {[llength $old_nets] || [llength $dead]} {
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            odb::dbNet_destroy $net
+            lappend dead_nets [$net getName]
             continue
         }
         set inst [$driver getInst]
@@ -1211,7 +1371,7 @@ while {[llength $old_nets] || [llength $dead]} {
     }
     odb::dbInst_destroy $inst
     foreach net $outputs {
-        odb::dbNet_destroy $net
+        lappend dead_nets [$net getName]
     }
     incr removed_cells
 }
@@ -1433,6 +1593,12 @@ foreach net $changed_nets {
 }
 puts "patch: [llength $changed_nets] nets to route"
 global_route -end_incremental -congestion_report_file $build/congestion_patch.rpt
+foreach name [lsort -unique $dead_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
 
 # --------------------------------------------------------------------------
 # Reports
@@ -1445,7 +1611,8 @@ puts $report [format "%-22s %d" substitutions     [dict size $substitutions]]
 puts $report [format "%-22s %d" mended_endpoints  [dict size $mended]]
 puts $report [format "%-22s %d" changed_endpoints [llength $changed_endpoints]]
 puts $report [format "%-22s %d" rewired_pins      [llength $rewires]]
-puts $report [format "%-22s %d" simulated_checks  $simulated]
+puts $report [format "%-22s %d" random_searches   $simulated]
+puts $report [format "%-22s %d" abc_proofs        $abc_runs]
 puts $report [format "%-22s %d" cells_added       [llength $new_cells]]
 puts $report [format "%-22s %d" cells_removed     $removed_cells]
 puts $report [format "%-22s %d" nets_to_route     [llength $changed_nets]]
@@ -1473,4 +1640,9 @@ puts [exec head -13 $build/patch.rpt]
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
+set names [open $build/patch_cells.txt w]
+foreach inst $new_cells {
+    puts $names [$inst getName]
+}
+close $names
 write_db $build/patch.odb

@@ -121,7 +121,7 @@ proc eco_legalize {snapshot} {
 # on the access points that an earlier run left on the cell pins (signal 11
 # in updateDbAccessPoints), so these are cleared. Afterwards the copies go
 # and each net gets its own wires and guides back.
-proc eco_hold_wires {guides} {
+proc eco_hold_wires {guides zones} {
     set block [ord::get_db_block]
     write_guides $guides
     foreach inst [$block getInsts] {
@@ -129,7 +129,21 @@ proc eco_hold_wires {guides} {
             $iterm clearPrefAccessPoints
         }
     }
+
+    # Zones by 2 um buckets
+    set bucket_size [expr {2 * [$block getDbUnitsPerMicron]}]
+    set buckets {}
+    foreach zone $zones {
+        lassign $zone x1 y1 x2 y2
+        for {set x [expr {$x1 / $bucket_size}]} {$x <= $x2 / $bucket_size} {incr x} {
+            for {set y [expr {$y1 / $bucket_size}]} {$y <= $y2 / $bucket_size} {incr y} {
+                dict lappend buckets $x,$y $zone
+            }
+        }
+    }
+
     set held {}
+    set released 0
     set path  [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
@@ -137,10 +151,11 @@ proc eco_hold_wires {guides} {
         if {[$net isSpecial] || $wire eq "NULL"} {
             continue
         }
-        set swire [odb::dbSWire_create $net ROUTED]
+        set shapes {}
+        set near 0
         set paths [odb::dbWirePathItr]
         $paths begin $wire
-        while {[$paths getNextPath $path]} {
+        while {!$near && [$paths getNextPath $path]} {
             while {[$paths getNextShape $shape]} {
                 set box   [$shape cget -shape]
                 set point [$shape cget -point]
@@ -149,19 +164,52 @@ proc eco_hold_wires {guides} {
                     if {$via eq "NULL"} {
                         set via [$box getVia]
                     }
-                    odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+                    lappend shapes [list $via [$point x] [$point y]]
+                    set low [expr {[$box getTechVia] ne "NULL" ? [[[$box getTechVia] getBottomLayer] getName] : "M1"}]
                 } else {
-                    odb::dbSBox_create $swire [$box getTechLayer] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                    lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set low [[$box getTechLayer] getName]
+                }
+                if {$low in {M1 M2 M3} && [eco_in_zone $buckets $bucket_size \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    set near 1
+                    break
                 }
             }
+        }
+        if {$near} {
+            odb::dbWire_destroy $wire
+            incr released
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach entry $shapes {
+            odb::dbSBox_create $swire {*}$entry NONE
         }
         $wire detach
         $net clearGuides
         $net setSpecial
         dict set held $net $wire
     }
+    puts "route: [dict size $held] nets held in place, $released released near the changed cells"
     return $held
+}
+
+proc eco_in_zone {buckets bucket_size x1 y1 x2 y2} {
+    for {set x [expr {$x1 / $bucket_size}]} {$x <= $x2 / $bucket_size} {incr x} {
+        for {set y [expr {$y1 / $bucket_size}]} {$y <= $y2 / $bucket_size} {incr y} {
+            if {![dict exists $buckets $x,$y]} {
+                continue
+            }
+            foreach zone [dict get $buckets $x,$y] {
+                lassign $zone zx1 zy1 zx2 zy2
+                if {$x1 < $zx2 && $zx1 < $x2 && $y1 < $zy2 && $zy1 < $y2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 proc eco_release_wires {held guides} {
@@ -173,15 +221,85 @@ proc eco_release_wires {held guides} {
     read_guides $guides
 }
 
-# Routes every signal net without wires; returns the router's markers
-proc eco_route_changed {drc_report guides} {
-    set held [eco_hold_wires $guides]
-    puts "route: [dict size $held] nets held in place"
-    detailed_route \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -output_drc      $drc_report \
-        -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-    eco_release_wires $held $guides
+# Boxes of CELLS, bloated by MARGIN (dbu) along the row
+proc eco_zones {cells margin} {
+    set zones {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        lappend zones [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
+    return $zones
+}
+
+# Nets that the router's report names
+proc eco_report_nets {drc_report} {
+    set names {}
+    set report [open $drc_report r]
+    while {[gets $report line] >= 0} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set names $name 1
+        }
+    }
+    close $report
+    return [dict keys $names]
+}
+
+# Cells on signal nets that have no wires yet
+proc eco_unrouted_cells {} {
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dict set cells [$iterm getInst] 1
+        }
+    }
+    return [dict keys $cells]
+}
+
+# Routes every signal net without wires; returns the router's markers.
+# Frozen wires low over the new or changed CELLS are released first, since
+# they block the pins below them. A round that leaves markers releases
+# only the nets that they name, and every other wire is held in the next.
+# The router can stop before routing on a pin that the held wires leave
+# without an access point (DRT-1231), and its Tcl error does not name the
+# pin. The next round then releases the low frozen wires over every cell
+# of an unrouted net.
+proc eco_route_changed {drc_report guides cells} {
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron] / 5}]
+    set zones [eco_zones $cells $margin]
+    set markers -1
+    for {set round 1} {$round <= 3} {incr round} {
+        set held [eco_hold_wires $guides $zones]
+        set failed [catch {
+            detailed_route \
+                -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                -output_drc      $drc_report \
+                -verbose 1
+        } message]
+        eco_release_wires $held $guides
+        if {$failed} {
+            if {![string match *DRT-1231* $message] || $round == 3} {
+                error $message
+            }
+            puts "route: round $round stopped on a pin without access ($message)"
+            set zones [eco_zones [eco_unrouted_cells] $margin]
+            continue
+        }
+        set markers [drt::detailed_route_num_drvs]
+        puts "route: round $round leaves $markers markers"
+        if {$markers == 0 || $round == 3} {
+            break
+        }
+        set zones {}
+        foreach name [eco_report_nets $drc_report] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     return $markers
 }

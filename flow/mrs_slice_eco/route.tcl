@@ -15,15 +15,22 @@ source $::env(SET_RC_TCL)
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-# The patch left its changed nets without wires and with fresh guides.
-# Every other net keeps its frozen wires.
+# The patch left its changed nets without wires and with fresh guides, and
+# named its new cells. Every other net keeps its frozen wires, unless they
+# run low over a new cell.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr unrouted
     }
 }
-set markers [eco_route_changed $build/route_drc.rpt $build/route.guide]
+set new_cells {}
+set names [open $build/patch_cells.txt r]
+while {[gets $names name] >= 0} {
+    lappend new_cells [[ord::get_db_block] findInst $name]
+}
+close $names
+set markers [eco_route_changed $build/route_drc.rpt $build/route.guide $new_cells]
 check_placement -verbose
 
 # --------------------------------------------------------------------------

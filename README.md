@@ -10,23 +10,26 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R017: the west region, eight slices and the south channel](runs/r017_top_final.png)
+![Top after routing, run R021: the west region, eight slices and the south channel](runs/r021_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit ce4000e.
-The slice (`mrs_slice`, run R018) gives **SIGNOFF PASS**: its clock tree
-now balances the gated branches against the ungated registers, which took
-the port skew from 42.1 ps to 24.9 ps, and its last repair aims 10 ps above
-the setup limit. The top (R017, on R016's views with R018's GDS and views)
-misses setup by 9.1 ps at SS on eight endpoints and has two pins over the
-slew limit. Flat timing closes hold in both modes and shift setup, and
-misses functional setup by 144.7 ps on the spine broadcast nets from the
-half stations to their slices, which the slice's timing view hides from
-the top's repair. These runs were staged by hand, so one clean
-`make signoff` over them has not been made. The late change (section 11 of
-the specification) is specified, reviewed and patched with its testbench,
-whose runs pass on the patched RTL, and its ECO stage on the routed slice
-is not finished. Every miss stands in signoff/pending with its figure.
-SRAM timing and power rest on typical-only views and are estimates.
+Both levels were rebuilt by `make` in an empty build folder (R020), and
+the top's last repair and final stage were run again on R020's route
+(R021). The slice (`mrs_slice`) gives **SIGNOFF PASS**, identical to R018.
+The top (`mrs`, R021) gives **SIGNOFF PASS** (29 passed, setup +0.7 ps at SS, hold +12.7 ps at FF). Each slice input on a shared or
+long net now has its own buffer at the pin, which took flat functional
+setup from -144.7 ps (R017) to -1.64 ps. Flat timing closes hold in both
+modes and shift setup, and misses functional setup by 1.64 ps on one
+spine path from the west half station to slice 0, its farthest slice.
+The sign-off runs and own checks of R020 and R021 were started by hand on
+the databases that `make` built, so one `make signoff` over the final flow,
+which now also builds and signs off the late change, has not been run.
+The late change (section 11 of the specification) is specified, reviewed
+and patched with its testbench, whose runs pass on the patched RTL. Its
+ECO stage on the routed slice is not finished, so neither changed level
+has a database or a sign-off run. Every miss stands in signoff/pending
+with its figure. SRAM timing and power rest on typical-only views and are
+estimates.
 
 ## Targets and results
 
@@ -39,63 +42,59 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 passed | R018 |
+| Slice sign-off | SIGNOFF PASS | PASS, 29 passed | R020 (= R018) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | OPEN, 27 passed; open: slack, electrical | R017 |
-| Top setup at SS, extracted | 0 ps at least | -9.1 ps (estimate) | R017 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +12.8 ps (estimate) | R017 |
-| Top slew at SS | 320 ps at most | 2 pins over, 369.6 ps | R017 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | -144.7 ps, +1.2 ps (estimate) | R017 with R018, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +633.6 ps, +6.0 ps (estimate) | R017 with R018, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.266% (estimate) | R017 |
-| Top power at the workload, TT | | 463.2 mW (estimate) | R017 |
-| Top global route overflow, router markers | 0 | 0, 0 | R017 |
-| Top clock: slice pins, top flops minus slice flops, SS | | 295.1 to 318.6 ps, 0.0 ps | R017, final |
-| Top clock skew at its own flops, SS | | 25.7 ps (R014: 54.3 ps) | R017, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R017 |
-| SLVT share | 25% at most | 15.95% slice, 17.74% top, 16.13% flat | R017 with R018, `make slvt-share` |
-| Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R018 |
-| Top's own cells (estimate 12,000) | | 18,714 routed | R017 |
-| Routed cells of the stage (estimate about 204,000) | | 178,786 | R017 with R018 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed | R021 |
+| Top setup at SS, extracted | 0 ps at least | +0.7 ps (estimate) | R021 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +12.7 ps (estimate) | R021 |
+| Top slew at SS | 320 ps at most | 0 pins over | R021 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | -1.64 ps, +4.85 ps (estimate) | R021 with R018, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +635.05 ps, +3.57 ps (estimate) | R021 with R018, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R021 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R021 |
+| Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
+| Top clock: slice pins, top flops minus slice flops, SS | | 286.4 to 318.4 ps, -8.0 ps | R021, final |
+| Top clock skew at its own flops, SS | | 38.8 ps (R017: 25.7 ps) | R021, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R021, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R021 with R018, `make slvt-share` |
+| Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
+| Top's own cells (estimate 12,000) | | 20,249 routed | R021 |
+| Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R018, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R017 with R018, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R020, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R021 with R018, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Flat functional setup misses by 144.7 ps at SS. Each half station drives
-  its four slices' spine pins from one inverter over about 300 um, and the
-  slew at the far pin reaches 750 ps. The slice's timing view gives that
-  pin a setup of 17.5 ps, while its input hold cell takes 538 ps at that
-  slew, and the view's pins carry no slew limit, so the top's repair never
-  buffered the nets. A slew limit on the slice pins in the top's flow is
-  the fix, which needs another top run (R017 record). Repeating wires
-  longer than 200 um in the last repair (R019, a trial) only took the miss
-  to -125.1 ps and left 31 repeaters over the slew limit.
-- Top setup misses by 9.1 ps at SS: the west station's count data into the
-  count return's sum (its scan flop drives 14.5 fF at 191 ps of slew, and
-  scan flops are kept out of the repair's sizing), and `copy_ready` into
-  slices 6 and 7, whose clock pins lie 12 ps before the mean. R015 met on
-  another placement. Two D pins at the west half station are over the
-  slew limit, on the same broadcast nets as the flat miss.
-- One clean `make signoff` over the current flow has not been run. The
-  slice of R018 was made from R016's routed database with the flow's
-  sessions, and the top of R017 was built on R016's views and merged with
-  R018's GDS. The flow's stamps in a later `make` rerun the slice's repair.
+- Flat functional setup misses by 1.64 ps at SS on one path, from the
+  west half station's spine register to slice 0, its farthest slice:
+  about 270 ps of channel wire to the slice pin and 154 ps in the slice's
+  two hold cells behind it. R020 met the same paths by 0.33 ps and missed
+  flat hold at `copy_ready` by 1.38 ps, which R021's delay buffers fixed,
+  so both runs lie within 2 ps of the limit (R021 record).
+- One `make signoff` over the current flow has not been run. R020 built
+  both levels with `make` from an empty build folder, R021 reran the top's
+  last two stages with `make`, and the sign-off command and own checks
+  were started by hand on those databases.
 - The late change's ECO stage on the routed slice (flow/mrs_slice_eco/,
   signoff/mrs_slice_eco.toml and signoff/mrs_eco.toml) is not finished,
   so neither the changed slice nor the top with it has a database, a
-  sign-off run or flat timing. Its RTL, model and testbench patches are in
-  eco/ and pass the bench, coverage and mutants in CI.
+  sign-off run or flat timing, and `make signoff` and `make views` fail at
+  that level. Its RTL, model and testbench patches are in eco/ and pass
+  the bench, coverage and mutants in CI.
+- The top's clock reaches slices 6 and 7 about 16 ps before the mean of
+  the eight slice pins and slices 2 and 3 about 15 ps after it at SS. The
+  `copy_ready` paths into slices 6 and 7 are the top's tightest setup
+  paths, and those into slices 2 and 3 needed delay buffers for flat hold.
 - The testbench cannot see at the ports which value a copy decided at the
   edge of a default verdict write uses, nor whether the register port
   waits for the synchronized busy level after its reset. Both rules are
@@ -151,12 +150,15 @@ the reference model's cases, the four-state reset simulation, the scan shift
 simulation of the placed slice, the slice flow through placement with its floorplan
 check, the top's synthesis, and `signoff run --early` on both levels.
 
-`make signoff` builds both levels from a clean checkout to GDS and the
-hand-off views (`make views`, in build/handoff), then runs `signoff run` on
-each level and the project's own checks: floorplan and scan targets of the
-slice, channels of the top, the four-state reset simulation, the SLVT share
-(`make slvt-share`), flat timing (`make flat-timing`) and the scan shift
-simulations of the slice and of the flat top (`make scan-shift-top`). It
+`make signoff` builds the slice, the top and the slice after the late
+change from a clean checkout to GDS and the hand-off views (`make views`,
+in build/handoff), then runs `signoff run` on the four levels (the top
+after the late change is the top's database with the changed slice's
+views) and the project's own checks: floorplan and scan targets of the
+slice, channels of the top, the four-state reset simulation, the SLVT
+share (`make slvt-share`), flat timing (`make flat-timing`) and the scan
+shift simulations of the slice and of the flat top (`make scan-shift-top`),
+each also with the changed slice (`-eco` targets). It
 takes several hours and runs outside CI. Clock insertion delay and skew are
 reported by every clock tree and final stage (scripts/clock_report.tcl,
 scripts/top_clock_report.tcl).
@@ -174,7 +176,7 @@ The main targets are listed below.
 | `make mrs-final` | top to GDS in build/mrs |
 | `make mrs-final-picture` | picture of the routed top |
 | `make mrs-check-floorplan` | floorplan targets of the placed top |
-| `make views` | both levels brought up to date, then the hand-off set in build/handoff with its manifest |
+| `make views` | every level brought up to date, then the hand-off set in build/handoff with its manifest |
 | `make handoff-files` | the hand-off set from the databases as they stand |
 | `make eco-sources` | the late change's patches applied to a copy in build/eco/src |
 | `make eco-model` | the reference model's cases on the patched model |
