@@ -72,6 +72,8 @@ only for them.
          slice input
    R021  top R020 with long wires split and           repair after extraction, GDS,
          ``copy_ready`` hold cells in the last repair sign-off and flat timing
+   R022  top R021 with LVT on the paths into slice    final stage, GDS, sign-off and flat
+         pins under 20 ps of slack                    timing
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

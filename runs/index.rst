@@ -37,7 +37,8 @@ clock tree uses ideal clocks, so it is an estimate.
    R018  mrs_slice    final, SPEF    +13.4     0        +9.5      0         0      3,939.7     R016 with 10 ps repair margin; signed off
    R019  mrs          final, SPEF    -23.9     -25.7    +10.1     0         0      2,615.4     R017 repair with long wires repeated (trial, failed)
    R020  both         sign-off       +0.3      0        +12.0     0         0      2,849.8     ``make`` rebuild; slice = R018; slice input buffers
-   R021  mrs          sign-off       +0.7      0        +12.7     0         0      2,849.8     R020 route, long wires split, copy_ready delay cells; signed off
+   R021  mrs          sign-off       +0.7      0        +12.7     0         0      2,849.8     R020 route, long wires split, copy_ready delay cells
+   R022  mrs          sign-off       +0.7      0        +12.7     0         0      2,849.8     R021 with LVT on tight paths into slice pins; flat passes
    ====  ===========  =============  ========  =======  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

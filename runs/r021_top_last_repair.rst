@@ -65,10 +65,10 @@ About 270 ps of the path is wire from the half station to slice 0's pin,
 and the slice's two hold cells behind the pin take 154 ps. In R020 the
 same family of paths met by 0.33 ps, so both runs sit within 2 ps of the
 limit, and the reroute decides the sign. The top's own timing with the
-slice's view gives this pin +78.5 ps, so no repair at the top sees the
-path: the view's data arrival at the pin is 62 ps earlier than the flat
-one and its required time 17 ps later. That difference is not explained
-yet. The slice pins of a half station
+slice's view gives this pin +15.9 ps. The data arrives at the pin at the
+same time in both (1,140.7 ps), and the view's required time is 17.6 ps
+later than the netlist's, so the repairs at the top, which aim at 10 ps,
+do not act on it. The slice pins of a half station
 lie up to 300 um from it, so the cure is a station nearer slice 0 or a
 shorter hold chain behind the slice's spine pins, either of which needs
 another run.

@@ -1,6 +1,6 @@
 # ==========================================================================
 # vt_swap.tcl
-# Supply pins and threshold voltage of the last delay buffers
+# Supply pins and threshold voltage swaps of the final top
 # ==========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -47,6 +47,47 @@ foreach inst [$block getInsts] {
 }
 puts "vt_swap: $swapped delay buffers swapped to LVT"
 
+# Flat timing gives a path into a slice pin less slack than the top's own
+# timing on the slice's view: at u_slice_0/spine_data[49] the top had
+# +15.9 ps and flat timing -1.64 ps (R021), since the view's setup at the
+# pin is 17.6 ps smaller than the netlist's. The RVT cells on the worst
+# path into every slice input with less than 20 ps of setup slack at the
+# top therefore take the LVT cell of the same footprint.
+set path_swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mrs_slice"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set pin [get_pins [$iterm getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= 20.0} {
+            continue
+        }
+        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq ""} {
+                    continue
+                }
+                set path_inst [$block findInst [get_full_name $cell]]
+                if {$path_inst eq "NULL" || ![regexp {_R$} [[$path_inst getMaster] getName]]} {
+                    continue
+                }
+                set faster [[ord::get_db] findMaster [regsub {_R$} [[$path_inst getMaster] getName] _L]]
+                if {$faster ne "NULL"} {
+                    $path_inst swapMaster $faster
+                    incr path_swapped
+                }
+            }
+        }
+    }
+}
+puts "vt_swap: $path_swapped cells on paths into slice pins swapped to LVT"
+
 # --------------------------------------------------------------------------
 # Final database and reports
 # --------------------------------------------------------------------------
@@ -64,7 +105,7 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final.v
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-top_figures $reports/final.txt [list vt_swapped $swapped]
+top_figures $reports/final.txt [list vt_swapped [expr {$swapped + $path_swapped}]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $reports/final_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 \

@@ -10,26 +10,25 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R021: the west region, eight slices and the south channel](runs/r021_top_final.png)
+![Top after routing, runs R021 and R022 (the same layout): the west region, eight slices and the south channel](runs/r021_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit ce4000e.
-Both levels were rebuilt by `make` in an empty build folder (R020), and
-the top's last repair and final stage were run again on R020's route
-(R021). The slice (`mrs_slice`) gives **SIGNOFF PASS**, identical to R018.
-The top (`mrs`, R021) gives **SIGNOFF PASS** (29 passed, setup +0.7 ps at SS, hold +12.7 ps at FF). Each slice input on a shared or
-long net now has its own buffer at the pin, which took flat functional
-setup from -144.7 ps (R017) to -1.64 ps. Flat timing closes hold in both
-modes and shift setup, and misses functional setup by 1.64 ps on one
-spine path from the west half station to slice 0, its farthest slice.
-The sign-off runs and own checks of R020 and R021 were started by hand on
-the databases that `make` built, so one `make signoff` over the final flow,
-which now also builds and signs off the late change, has not been run.
-The late change (section 11 of the specification) is specified, reviewed
-and patched with its testbench, whose runs pass on the patched RTL. Its
-ECO stage on the routed slice is not finished, so neither changed level
-has a database or a sign-off run. Every miss stands in signoff/pending
-with its figure. SRAM timing and power rest on typical-only views and are
-estimates.
+The design without the late change is signed off by its parts, and the
+design with it is not. The RTL is frozen at commit ce4000e. Both levels
+were rebuilt by `make` in an empty build folder (R020), the top's last
+repair and final stage were run again on R020's route (R021), and the
+final stage once more with a threshold voltage swap on the tightest paths
+into slice pins (R022). The slice (`mrs_slice`, identical to R018) and
+the top (`mrs`, R022) each give **SIGNOFF PASS**, flat timing passes in
+both modes at SS and FF, and every own check passes. Each slice input on
+a shared or long net now has its own buffer at the pin, which took flat
+functional setup from -144.7 ps (R017) to +7.30 ps. The sign-off runs and
+own checks were started by hand on the databases that `make` built, so
+one `make signoff` over the final flow, which now also builds and signs
+off the late change, has not been run. The late change (section 11 of the
+specification) is specified, reviewed and patched with its testbench,
+whose runs pass on the patched RTL. Its ECO stage on the routed slice is
+not finished, so neither changed level has a database or a sign-off run.
+SRAM timing and power rest on typical-only views and are estimates.
 
 ## Targets and results
 
@@ -48,19 +47,19 @@ the SRAMs' typical-only views is an estimate.
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed | R021 |
-| Top setup at SS, extracted | 0 ps at least | +0.7 ps (estimate) | R021 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +12.7 ps (estimate) | R021 |
-| Top slew at SS | 320 ps at most | 0 pins over | R021 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | -1.64 ps, +4.85 ps (estimate) | R021 with R018, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +635.05 ps, +3.57 ps (estimate) | R021 with R018, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R021 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R021 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed | R022 |
+| Top setup at SS, extracted | 0 ps at least | +0.7 ps (estimate) | R022 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +12.7 ps (estimate) | R022 |
+| Top slew at SS | 320 ps at most | 0 pins over | R022 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +7.30 ps, +4.85 ps (estimate) | R022 with R018, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +635.05 ps, +3.57 ps (estimate) | R022 with R018, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R022 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R022 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
 | Top clock: slice pins, top flops minus slice flops, SS | | 286.4 to 318.4 ps, -8.0 ps | R021, final |
 | Top clock skew at its own flops, SS | | 38.8 ps (R017: 25.7 ps) | R021, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R021, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R021 with R018, `make slvt-share` |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R022, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R022 with R018, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
 | Top's own cells (estimate 12,000) | | 20,249 routed | R021 |
 | Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
@@ -69,22 +68,24 @@ the SRAMs' typical-only views is an estimate.
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
 | Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R020, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R021 with R018, `make scan-shift-top` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R022 with R018, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Flat functional setup misses by 1.64 ps at SS on one path, from the
-  west half station's spine register to slice 0, its farthest slice:
-  about 270 ps of channel wire to the slice pin and 154 ps in the slice's
-  two hold cells behind it. R020 met the same paths by 0.33 ps and missed
-  flat hold at `copy_ready` by 1.38 ps, which R021's delay buffers fixed,
-  so both runs lie within 2 ps of the limit (R021 record).
 - One `make signoff` over the current flow has not been run. R020 built
-  both levels with `make` from an empty build folder, R021 reran the top's
-  last two stages with `make`, and the sign-off command and own checks
-  were started by hand on those databases.
+  both levels with `make` from an empty build folder, R021 and R022 reran
+  the top's last stages with `make`, and the sign-off command and own
+  checks were started by hand on those databases.
+- Flat functional setup passes by 7.30 ps only because the final stage
+  swaps the worst paths into slice pins with under 20 ps of slack at the
+  top to LVT. The slice's timing view puts the required time at a spine
+  pin about 17.6 ps later than its netlist (R021), so the top's own
+  timing is optimistic there. The final stage's own report after that
+  swap gives a wrong worst slack of -1,020.4 ps (stale timer values after
+  the database's swapMaster); sign-off and a fresh session time it
+  afresh (R022 record).
 - The late change's ECO stage on the routed slice (flow/mrs_slice_eco/,
   signoff/mrs_slice_eco.toml and signoff/mrs_eco.toml) is not finished,
   so neither the changed slice nor the top with it has a database, a
