@@ -87,8 +87,11 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   the database's swapMaster); sign-off and a fresh session time it
   afresh (R022 record).
 - The late change's ECO stage on the routed slice (flow/mrs_slice_eco/,
-  signoff/mrs_slice_eco.toml and signoff/mrs_eco.toml) is not finished,
-  so neither the changed slice nor the top with it has a database, a
+  signoff/mrs_slice_eco.toml and signoff/mrs_eco.toml) is not finished.
+  Its patch and the route of the changed nets ran (R023: 969 cells added,
+  626 removed, 25 scan flops stitched), and the detailed route of its
+  repair round did not converge, so neither the changed slice nor the top
+  with it has a database, a
   sign-off run or flat timing, and `make signoff` and `make views` fail at
   that level. Its RTL, model and testbench patches are in eco/ and pass
   the bench, coverage and mutants in CI.
