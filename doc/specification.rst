@@ -1135,3 +1135,45 @@ copies without a bank read only with enforce mode off, which are always
 sent. A denied copy without a bank read, and the release of its
 reservation, lie outside the model, and only the bench case of denied
 class 0 copies covers them.
+
+11.5 ECO stage
+--------------
+
+The ECO stage (``flow/mrs_slice_eco/``) starts from the frozen slice's
+final database and changes only what the patch needs. Each step runs in a
+session of its own and saves its database, and make redoes a step when the
+content of its inputs changes.
+
+.. table:: Steps of the ECO stage
+
+   ========  ================================================================
+   Step      Action
+   ========  ================================================================
+   synth     The patched RTL is synthesized with the frozen slice's settings.
+   patch     The two synthesized netlists are compared cone by cone between
+             nets that carry an RTL name on both sides, and equal cones are
+             proved by truth table or by ABC. The patched cones of the
+             changed register inputs are copied into the database, frozen
+             gates left without loads are removed, the new flops join scan
+             chain 2 and the clock leaf of their nearest frozen neighbour,
+             and the new cells are legalized with every frozen cell locked.
+   route     The changed nets are routed while every other routed net is
+             held in place as special wiring. Only the M1 to M3 wires that
+             run over a new cell are released and routed again.
+   eco       After extraction, ``repair_design``, hold repair with the
+             frozen slice's margin of 14 ps and setup repair with a margin
+             of 10 ps. New and resized cells are legalized and routed as in
+             the two steps above.
+   final     The frozen slice's finish script: fill, extraction, GDS and
+             the clock report.
+   views     Abstract and timing views, one corner a session.
+   ========  ================================================================
+
+A new cell starts at the mean of the pins that it shares a net with, and
+the legalizer keeps four free sites on each side of it. Packed without
+that padding, the new cells left more pins in the decision unit than its
+M2 and M3 tracks could reach, and the repair round's route did not
+converge there (R023). A route round that leaves markers starts again from
+a new global route, releases the nets that the markers name and every low
+wire within 1 um of each marker, and holds the rest. At most three rounds
+are run.

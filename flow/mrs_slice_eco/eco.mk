@@ -11,13 +11,15 @@
 # --------------------------------------------------------------------------
 ECO_FROZEN            ?= build/mrs_slice
 MRS_SLICE_ECO_BUILD   ?= build/mrs_slice_eco
-MRS_SLICE_ECO_CORES   ?= 4
+MRS_SLICE_ECO_CORES   ?= 7
+MRS_SLICE_ECO_PADDING ?= 4
 MRS_SLICE_ECO_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(MRS_SLICE_RTL))
 
 mrs_slice_eco_frozen   = $(ECO_FROZEN)/final.odb $(ECO_FROZEN)/synth.v
 
 # Repair settings as in the frozen slice, threads aside
 mrs_slice_eco_settings = NUM_CORES=$(MRS_SLICE_ECO_CORES) \
+                         ECO_CELL_PADDING=$(MRS_SLICE_ECO_PADDING) \
                          HOLD_SLACK_MARGIN=$(MRS_SLICE_HOLD_MARGIN_PS) \
                          DETAILED_ROUTE_END_ITERATION=$(MRS_SLICE_ROUTE_ITERATIONS)
 

@@ -87,12 +87,19 @@ proc eco_changed_cells {snapshot} {
 # --------------------------------------------------------------------------
 # Every cell of SNAPSHOT that is unchanged is locked, so the legalizer moves
 # only new and resized cells. Mirroring is left out, because it would flip
-# frozen cells.
+# frozen cells. New cells are kept ECO_CELL_PADDING sites apart from their
+# neighbours: packed at the mean of their nets they left the decision block
+# with more pins than its M2 and M3 tracks could reach.
 proc eco_legalize {snapshot} {
+    set cells [lindex $snapshot 1]
     set changed [eco_changed_cells $snapshot]
     set free {}
+    set new {}
     foreach inst $changed {
         dict set free $inst 1
+        if {![dict exists $cells [$inst getName]]} {
+            lappend new $inst
+        }
     }
     set statuses {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -101,7 +108,14 @@ proc eco_legalize {snapshot} {
             $inst setPlacementStatus LOCKED
         }
     }
+    set padding $::env(ECO_CELL_PADDING)
+    foreach inst $new {
+        dpl::set_padding_inst $inst $padding $padding
+    }
     detailed_placement
+    foreach inst $new {
+        dpl::set_padding_inst $inst 0 0
+    }
     dict for {inst status} $statuses {
         $inst setPlacementStatus $status
     }
@@ -121,12 +135,16 @@ proc eco_legalize {snapshot} {
 # on the access points that an earlier run left on the cell pins (signal 11
 # in updateDbAccessPoints), so these are cleared. Afterwards the copies go
 # and each net gets its own wires and guides back.
-proc eco_hold_wires {guides zones} {
+# With HOLD 0, only the wires near ZONES are released, each net with new
+# guides along its wires.
+proc eco_hold_wires {guides zones {hold 1}} {
     set block [ord::get_db_block]
-    write_guides $guides
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            $iterm clearPrefAccessPoints
+    if {$hold} {
+        write_guides $guides
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                $iterm clearPrefAccessPoints
+            }
         }
     }
 
@@ -178,8 +196,14 @@ proc eco_hold_wires {guides zones} {
             }
         }
         if {$near} {
+            if {!$hold} {
+                eco_wire_guides $net
+            }
             odb::dbWire_destroy $wire
             incr released
+            continue
+        }
+        if {!$hold} {
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
@@ -261,17 +285,24 @@ proc eco_unrouted_cells {} {
 # Routes every signal net without wires; returns the router's markers.
 # Frozen wires low over the new or changed CELLS are released first, since
 # they block the pins below them. A round that leaves markers releases
-# only the nets that they name, and every other wire is held in the next.
+# the nets that they name and the low wires around them, and every other
+# wire is held in the next.
 # The router can stop before routing on a pin that the held wires leave
 # without an access point (DRT-1231), and its Tcl error does not name the
 # pin. The next round then releases the low frozen wires over every cell
-# of an unrouted net.
+# of an unrouted net. A frozen net's stored guides can miss its pins,
+# which stops the router once that net is released (DRT-0218), so a net
+# released after the first round gets new guides along its own wires.
 proc eco_route_changed {drc_report guides cells} {
     set block [ord::get_db_block]
     set margin [expr {[$block getDbUnitsPerMicron] / 5}]
     set zones [eco_zones $cells $margin]
     set markers -1
     for {set round 1} {$round <= 3} {incr round} {
+        if {$round > 1} {
+            eco_hold_wires $guides $zones 0
+            set zones {}
+        }
         set held [eco_hold_wires $guides $zones]
         set failed [catch {
             detailed_route \
@@ -293,13 +324,71 @@ proc eco_route_changed {drc_report guides cells} {
         if {$markers == 0 || $round == 3} {
             break
         }
-        set zones {}
         foreach name [eco_report_nets $drc_report] {
             set net [$block findNet $name]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                eco_wire_guides $net
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        set zones [eco_marker_zones $drc_report [$block getDbUnitsPerMicron]]
     }
     return $markers
+}
+
+# Boxes of a router report's markers, 1 um larger on every side. A marker
+# against a supply or a held wire can only be mended by moving the wires
+# beside it, so the next round releases every low wire there.
+proc eco_marker_zones {drc_report dbu} {
+    set zones {}
+    set report [open $drc_report r]
+    while {[gets $report line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend zones [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
+                                [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]]
+        }
+    }
+    close $report
+    return $zones
+}
+
+# Guides of NET along its wires, 1 um wider on every side, in place of the
+# stored ones
+proc eco_wire_guides {net} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set bloat [$block getDbUnitsPerMicron]
+    set boxes {}
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getVia]
+                }
+                set low  [$via getBottomLayer]
+                set high [$via getTopLayer]
+                lappend boxes [list $low $high [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend boxes [list $high $low [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                set layer [$box getTechLayer]
+                lappend boxes [list $layer $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $boxes]} {
+        return
+    }
+    $net clearGuides
+    foreach entry $boxes {
+        lassign $entry layer via_layer x1 y1 x2 y2
+        set rect [odb::Rect]
+        $rect init [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]
+        odb::dbGuide_create $net $layer $via_layer $rect 0
+    }
 }

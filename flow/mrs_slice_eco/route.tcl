@@ -11,6 +11,7 @@ read_db $build/patch.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
 
 # --------------------------------------------------------------------------
 # Detailed route
