@@ -1173,7 +1173,9 @@ A new cell starts at the mean of the pins that it shares a net with, and
 the legalizer keeps four free sites on each side of it. Packed without
 that padding, the new cells left more pins in the decision unit than its
 M2 and M3 tracks could reach, and the repair round's route did not
-converge there (R023). A route round that leaves markers starts again from
-a new global route, releases the nets that the markers name and every low
-wire within 1 um of each marker, and holds the rest. At most three rounds
-are run.
+converge there (R023). A route round that leaves markers is followed by
+one that releases the nets that the markers name and every low wire within
+1 um of each marker, and holds the rest. A released frozen net gets new
+guides along its own wires, because the stored guides of some frozen nets
+miss their pins and stop the router (DRT-0218). At most three rounds are
+run.

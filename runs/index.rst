@@ -40,6 +40,7 @@ clock tree uses ideal clocks, so it is an estimate.
    R021  mrs          sign-off       +0.7      0        +12.7     0         0      2,849.8     R020 route, long wires split, copy_ready delay cells
    R022  mrs          sign-off       +0.7      0        +12.7     0         0      2,849.8     R021 with LVT on tight paths into slice pins; flat passes
    R023  mrs_slice    ECO, repair    \-        \-       \-        \-        3,637  \-          late change patch; repair route did not converge (open)
+   R024  eco slice    sign-off       -10.9     -10.9    -15.4     0         559    3,983.9     spread new cells; routing markers against held wires
    ====  ===========  =============  ========  =======  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

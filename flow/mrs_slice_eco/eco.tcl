@@ -106,7 +106,18 @@ while {[gets $report line] >= 0} {
     }
 }
 close $report
-set markers [eco_route_changed $build/eco_drc.rpt $build/eco.guide [lsort -unique $route_cells]]
+
+# One round only. A second round must release frozen nets, and the router
+# stops on their guides, stored or rebuilt from their wires (DRT-0218), so
+# the first round's markers stand and are left to sign-off.
+set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 5}]
+set held [eco_hold_wires $build/eco.guide [eco_zones [lsort -unique $route_cells] $margin]]
+detailed_route \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc      $build/eco_drc.rpt \
+    -verbose 1
+eco_release_wires $held $build/eco.guide
+set markers [drt::detailed_route_num_drvs]
 check_placement -verbose
 
 # --------------------------------------------------------------------------

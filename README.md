@@ -26,9 +26,14 @@ own checks were started by hand on the databases that `make` built, so
 one `make signoff` over the final flow, which now also builds and signs
 off the late change, has not been run. The late change (section 11 of the
 specification) is specified, reviewed and patched with its testbench,
-whose runs pass on the patched RTL. Its ECO stage on the routed slice is
-not finished, so neither changed level has a database or a sign-off run.
-SRAM timing and power rest on typical-only views and are estimates.
+whose runs pass on the patched RTL. Its ECO stage on the routed slice
+now reaches a final database and views (R024), and neither changed level
+is signed off: the changed slice misses setup by 10.9 ps and hold by
+15.4 ps at one endpoint each, has 21 pins over the slew limit and 559
+routing markers against held wires, and the top's GDS still holds the
+frozen slice. The frozen levels were judged again with signoff 1.6d in
+R024 and pass. SRAM timing and power rest on typical-only views and are
+estimates.
 
 ## Targets and results
 
@@ -64,6 +69,8 @@ the SRAMs' typical-only views is an estimate.
 | Top's own cells (estimate 12,000) | | 20,249 routed | R021 |
 | Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
+| Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers | R024 |
+| Top after the late change: setup, hold | 0 ps at least | +0.1 ps, +12.7 ps (estimate); FAIL on GDS (lvs, drc) | R024 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
@@ -86,15 +93,22 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   swap gives a wrong worst slack of -1,020.4 ps (stale timer values after
   the database's swapMaster); sign-off and a fresh session time it
   afresh (R022 record).
-- The late change's ECO stage on the routed slice (flow/mrs_slice_eco/,
-  signoff/mrs_slice_eco.toml and signoff/mrs_eco.toml) is not finished.
-  Its patch and the route of the changed nets ran (R023: 969 cells added,
-  626 removed, 25 scan flops stitched), and the detailed route of its
-  repair round did not converge, so neither the changed slice nor the top
-  with it has a database, a
-  sign-off run or flat timing, and `make signoff` and `make views` fail at
-  that level. Its RTL, model and testbench patches are in eco/ and pass
-  the bench, coverage and mutants in CI.
+- The late change is not signed off (R024, signoff/pending). The ECO
+  stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells added,
+  626 removed, 25 scan flops stitched), places new cells four sites apart
+  and routes the changed nets with every other wire held as special
+  wiring. The changed slice keeps its outline, pins and placement goal,
+  and passes bench, equivalence, gate simulation, mutants and IR, but
+  misses setup (-10.9 ps), hold (-15.4 ps) and slew (21 pins), and
+  sign-off finds 559 routing markers (mostly corner spacing) between
+  rerouted and held wires that the router does not check. Later route
+  rounds stop on the released nets' guides (DRT-0218). The top after the
+  change times at +0.1 ps setup and +12.7 ps hold on the changed views,
+  and its GDS must still be merged with the changed slice's. Flat timing
+  fails in func mode (setup -3.16 ps, hold -11.99 ps), the scan shift
+  simulation of the changed slice passes (8 chains, 6,327 flops),
+  and release 1.0 has not been run. Its RTL, model and testbench patches
+  are in eco/ and pass the bench, coverage and mutants in CI.
 - The top's clock reaches slices 6 and 7 about 16 ps before the mean of
   the eight slice pins and slices 2 and 3 about 15 ps after it at SS. The
   `copy_ready` paths into slices 6 and 7 are the top's tightest setup
