@@ -67,29 +67,18 @@ handoff-files:
 # Every level from a clean checkout to GDS, the late change's slice
 # included, then the sign-off command on each level and the project's own
 # checks. The top after the late change is the same top database with the
-# changed slice's views and GDS. Every step runs (the views and each check
-# with make -k, so that flat timing reports all four runs), and the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from this run.
+# changed slice's views and GDS. The steps are jobs of flow/signoff.mk,
+# SIGNOFF_JOBS of them at once, each with its log in build/signoff_jobs/;
+# every job whose inputs were made runs, and the target fails at the end
+# if any of them failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from this run (the four sign-off runs then follow one another), and
+# SIGNOFF_FLAGS=--release applies the release bars.
 
-SIGNOFF_LEVELS = mrs_slice mrs mrs_slice_eco mrs_eco
-
-OWN_CHECKS = mrs_slice-check mrs-check-floorplan reset-xcheck slvt-share \
-             flat-timing scan-shift-top \
-             slvt-share-eco flat-timing-eco scan-shift-top-eco
+SIGNOFF_JOBS ?= 4
 
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory -k views || { echo "make signoff: views failed"; status=1; }; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -k $$check || { echo "make signoff: $$check failed"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/mrs_slice/final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/mrs_slice_eco/final.v || status=1; \
-	exit $$status
+	+$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) -f flow/signoff.mk signoff-jobs \
+	    SIGNOFF="$(SIGNOFF)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 clean:
 	rm -rf build/*

@@ -40,11 +40,12 @@ mrs_slice_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 mrs_slice_results = $(MRS_SLICE_BUILD)/orfs/results/asap7/mrs_slice/base
 mrs_slice_reports = $(MRS_SLICE_BUILD)/orfs/reports/asap7/mrs_slice/base
 
-# stamp FILES, EXTRA: rewrite $@ only when the content hash changes
+# stamp FILES, EXTRA: rewrite $@ only when the content hash changes; the
+# temporary file is the shell's own, since two makes may stamp at once
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2) $(MRS_SLICE_ORFS_ARGS)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { echo '$(2) $(MRS_SLICE_ORFS_ARGS)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@ changed"; fi
 endef
 
 # --------------------------------------------------------------------------
