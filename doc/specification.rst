@@ -1167,6 +1167,11 @@ content of its inputs changes.
    final     The frozen slice's finish script: fill, extraction, GDS and
              the clock report.
    views     Abstract and timing views, one corner a session.
+   top GDS   The top's final DEF streamed again in a folder of its own and
+             merged with the changed slice's GDS (``make mrs_eco-gds``), for
+             the sign-off of the top after the change. The changed slice
+             keeps the frozen outline, pins and pin order, so the top's
+             database and the slice's frozen abstract stand unchanged.
    ========  ================================================================
 
 A new cell starts at the mean of the pins that it shares a net with, and

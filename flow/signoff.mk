@@ -44,13 +44,15 @@ signoff-jobs: handoff so-mrs_slice so-mrs so-mrs_slice_eco so-mrs_eco $(CHECKS)
 # --------------------------------------------------------------------------
 # Builds
 # --------------------------------------------------------------------------
-.PHONY: slice top eco handoff
+.PHONY: slice top eco eco-top handoff
 slice:
 	$(call job,slice,$(SUB) mrs_slice-views)
 top: slice
 	$(call job,top,$(SUB) mrs-final)
 eco: slice
 	$(call job,eco,$(SUB) mrs_slice_eco-views)
+eco-top: top eco
+	$(call job,eco-top,$(SUB) mrs_eco-gds)
 handoff: top eco
 	$(call job,handoff,$(SUB) handoff-files)
 
@@ -64,7 +66,7 @@ so-mrs: top $(if $(RECORD),so-mrs_slice)
 	$(call job,so-mrs,$(SIGNOFF) run signoff/mrs.toml $(SIGNOFF_FLAGS))
 so-mrs_slice_eco: eco $(if $(RECORD),so-mrs)
 	$(call job,so-mrs_slice_eco,$(SIGNOFF) run signoff/mrs_slice_eco.toml $(SIGNOFF_FLAGS))
-so-mrs_eco: top eco $(if $(RECORD),so-mrs_slice_eco)
+so-mrs_eco: eco-top $(if $(RECORD),so-mrs_slice_eco)
 	$(call job,so-mrs_eco,$(SIGNOFF) run signoff/mrs_eco.toml $(SIGNOFF_FLAGS))
 
 # --------------------------------------------------------------------------

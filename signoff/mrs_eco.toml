@@ -14,7 +14,7 @@ slice_gds   = "build/mrs_slice_eco/final.gds"
 [files]
 synth = "build/mrs/synth.v"
 odb   = "build/mrs/final.odb"
-gds   = "build/mrs/final.gds"
+gds   = "build/mrs_eco/final.gds"   # the top's layout with the changed slice, make mrs_eco-gds
 
 # --------------------------------------------------------------------------
 # Memories and the hardened slice

@@ -7,7 +7,8 @@ MRS_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 MRS_TOP_TARGETS = mrs-synth mrs-floorplan mrs-pdn mrs-scan mrs-place \
                   mrs-cts mrs-rebalance mrs-route mrs-eco mrs-final \
-                  mrs-check-floorplan mrs-picture mrs-final-picture mrs-clean
+                  mrs-check-floorplan mrs-picture mrs-final-picture mrs-clean \
+                  mrs_eco-gds
 
 # --------------------------------------------------------------------------
 # Entry
@@ -141,6 +142,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_GDS)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 mrs-final: $(TOP_BUILD)/final.gds
+
+# The top after the late change is the same database with the changed
+# slice in place of the frozen one: its layout is the top's DEF streamed
+# again in a results folder of its own, merged with the changed slice's
+# GDS. The changed slice keeps the frozen outline, pins and pin order, so
+# the frozen slice's abstract in the top's settings still fits it.
+TOP_ECO_BUILD   ?= $(MRS_ROOT)/build/mrs_eco
+TOP_ECO_ORFS     = $(TOP_ECO_BUILD)/orfs
+TOP_ECO_RESULTS  = $(TOP_ECO_ORFS)/results/asap7/mrs/base
+SLICE_ECO_GDS   ?= $(MRS_ROOT)/build/mrs_slice_eco/final.gds
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_ECO_GDS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_ORFS)/logs/asap7/mrs/base $(TOP_ECO_BUILD)/logs
+	cp $(TOP_BUILD)/final.def $(TOP_ECO_RESULTS)/6_final.def
+	rm -f $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
+	$(ORFS_MAKE) WORK_HOME=$(TOP_ECO_ORFS) ADDITIONAL_GDS=$(SLICE_ECO_GDS) do-gds 2>&1 | tee $(TOP_ECO_BUILD)/logs/gds.log
+	@! grep -n 'ERROR' $(TOP_ECO_BUILD)/logs/gds.log
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+mrs_eco-gds: $(TOP_ECO_BUILD)/final.gds
 
 # --------------------------------------------------------------------------
 # Checks

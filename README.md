@@ -169,16 +169,24 @@ simulation of the placed slice, the slice flow through placement with its floorp
 check, the top's synthesis, and `signoff run --early` on both levels.
 
 `make signoff` builds the slice, the top and the slice after the late
-change from a clean checkout to GDS and the hand-off views (`make views`,
-in build/handoff), then runs `signoff run` on the four levels (the top
+change from a clean checkout to GDS and the hand-off views (in
+build/handoff), merges the top's layout with the changed slice's GDS
+(`make mrs_eco-gds`), then runs `signoff run` on the four levels (the top
 after the late change is the top's database with the changed slice's
-views) and the project's own checks: floorplan and scan targets of the
-slice, channels of the top, the four-state reset simulation, the SLVT
+views and GDS) and the project's own checks: floorplan and scan targets of
+the slice, channels of the top, the four-state reset simulation, the SLVT
 share (`make slvt-share`), flat timing (`make flat-timing`) and the scan
 shift simulations of the slice and of the flat top (`make scan-shift-top`),
-each also with the changed slice (`-eco` targets). It
-takes several hours and runs outside CI. Clock insertion delay and skew are
-reported by every clock tree and final stage (scripts/clock_report.tcl,
+each also with the changed slice (`-eco` targets). The steps are jobs of
+flow/signoff.mk, `SIGNOFF_JOBS` (4) at once, in the order the data needs:
+the slice, then the top and the changed slice side by side, then the
+sign-off runs and checks. Each job logs to build/signoff_jobs/ and prints
+one line when it ends; a job whose input failed is not run, and the target
+fails if any job failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv
+(the four sign-off runs then follow one another) and
+`SIGNOFF_FLAGS=--release` applies the release bars. It takes several hours
+and runs outside CI. Clock insertion delay and skew are reported by every
+clock tree and final stage (scripts/clock_report.tcl,
 scripts/top_clock_report.tcl).
 
 The main targets are listed below.
@@ -193,6 +201,7 @@ The main targets are listed below.
 | `make mrs-eco` | top's clock offsets and repair on extracted parasitics, routed again |
 | `make mrs-final` | top to GDS in build/mrs |
 | `make mrs-final-picture` | picture of the routed top |
+| `make mrs_eco-gds` | the top's layout merged with the changed slice's GDS, in build/mrs_eco |
 | `make mrs-check-floorplan` | floorplan targets of the placed top |
 | `make views` | every level brought up to date, then the hand-off set in build/handoff with its manifest |
 | `make handoff-files` | the hand-off set from the databases as they stand |
