@@ -9,7 +9,8 @@
 # slice first, then the top and the changed slice side by side, then the
 # sign-off runs and the own checks. A job whose input failed is not run,
 # and make -k names it. With --record in SIGNOFF_FLAGS the four sign-off
-# runs follow one another, since each renews runs/signoff.csv.
+# runs follow one another, since each renews runs/signoff.csv. A sign-off
+# run that ends SIGNOFF OPEN exits 0, so its job line names the verdict.
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -27,7 +28,8 @@ define job
 	@start=$$(date +%s); echo "job $(1): started $$(date -u +%H:%M:%S)"; status=0; \
 	{ $(2); } > $(JOB_LOGS)/$(1).log 2>&1 || status=$$?; \
 	minutes=$$(( ($$(date +%s) - start + 59) / 60 )); \
-	if [ $$status -eq 0 ]; then echo "job $(1): pass, $$minutes min"; \
+	verdict=$$(grep -h '^SIGNOFF ' $(JOB_LOGS)/$(1).log | tail -n 1 | cut -d: -f1 || true); \
+	if [ $$status -eq 0 ]; then echo "job $(1): pass, $$minutes min$${verdict:+, $$verdict}"; \
 	else tail -n 5 $(JOB_LOGS)/$(1).log; \
 	     echo "job $(1): FAIL, exit status $$status, $$minutes min, see $(JOB_LOGS)/$(1).log"; exit 1; fi
 endef

@@ -107,9 +107,10 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-# One round only. A second round must release frozen nets, and the router
-# stops on their guides, stored or rebuilt from their wires (DRT-0218), so
-# the first round's markers stand and are left to sign-off.
+# The first route round. Markers that it leaves are routed again in
+# sessions of their own (route_round.tcl, run by eco.mk), since a second
+# round in this session stopped on the guides of the nets that it released
+# (DRT-0218).
 set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 5}]
 set held [eco_hold_wires $build/eco.guide [eco_zones [lsort -unique $route_cells] $margin]]
 detailed_route \

@@ -133,8 +133,12 @@ proc eco_legalize {snapshot} {
 # reads the guides of special nets too and stops on them (DRT-0218), so the
 # held nets' guides are kept in a file for the run. The router also crashes
 # on the access points that an earlier run left on the cell pins (signal 11
-# in updateDbAccessPoints), so these are cleared. Afterwards the copies go
-# and each net gets its own wires and guides back.
+# in updateDbAccessPoints), so these are cleared. The copies take the
+# wires' patches (RECT) too, which the wire path iterator leaves out:
+# without them the router did not see the patches and left 534 spacing,
+# corner and end-of-line markers against them that a fresh check found
+# (R024). Afterwards the copies go and each net gets its own wires and
+# guides back.
 # With HOLD 0, only the wires near ZONES are released, each net with new
 # guides along its wires.
 proc eco_hold_wires {guides zones {hold 1}} {
@@ -162,6 +166,11 @@ proc eco_hold_wires {guides zones {hold 1}} {
 
     set held {}
     set released 0
+    set patches {}
+    if {$hold} {
+        set patches [eco_wire_patches [file rootname $guides].def]
+    }
+    set tech  [[ord::get_db] getTech]
     set path  [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
@@ -210,6 +219,12 @@ proc eco_hold_wires {guides zones {hold 1}} {
         foreach entry $shapes {
             odb::dbSBox_create $swire {*}$entry NONE
         }
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch layer x1 y1 x2 y2
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+            }
+        }
         $wire detach
         $net clearGuides
         $net setSpecial
@@ -217,6 +232,53 @@ proc eco_hold_wires {guides zones {hold 1}} {
     }
     puts "route: [dict size $held] nets held in place, $released released near the changed cells"
     return $held
+}
+
+# Patches (RECT) of every routed net, by net name: the wire path iterator
+# hides them, so the held copy of a wire would lack them and the router
+# would not see them. They are read from the DEF of the block.
+proc eco_wire_patches {def_file} {
+    write_def $def_file
+    set patches {}
+    set count 0
+    set in_nets 0
+    set net ""
+    set file [open $def_file r]
+    while {[gets $file line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^NETS } $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s+- (\S+)} $line -> name]} {
+            set net $name
+            continue
+        }
+        if {[string first RECT $line] < 0} {
+            continue
+        }
+        if {![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|MASK\s+\d+|STYLE\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                $line -> layer x y a b c d]} {
+            close $file
+            error "route: unread patch of net $net in $def_file: $line"
+        }
+        dict lappend patches $net [list $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+        incr count
+    }
+    close $file
+    file delete $def_file
+    set block [ord::get_db_block]
+    foreach name [dict keys $patches] {
+        if {[$block findNet $name] eq "NULL"} {
+            error "route: patches of net $name in the DEF, which the block does not have"
+        }
+    }
+    puts "route: $count wire patches of [dict size $patches] nets read"
+    return $patches
 }
 
 proc eco_in_zone {buckets bucket_size x1 y1 x2 y2} {
@@ -284,15 +346,12 @@ proc eco_unrouted_cells {} {
 
 # Routes every signal net without wires; returns the router's markers.
 # Frozen wires low over the new or changed CELLS are released first, since
-# they block the pins below them. A round that leaves markers releases
-# the nets that they name and the low wires around them, and every other
-# wire is held in the next.
+# they block the pins below them. Markers are left to later rounds, each
+# in a session of its own (eco_route_round, route_round.tcl).
 # The router can stop before routing on a pin that the held wires leave
 # without an access point (DRT-1231), and its Tcl error does not name the
-# pin. The next round then releases the low frozen wires over every cell
-# of an unrouted net. A frozen net's stored guides can miss its pins,
-# which stops the router once that net is released (DRT-0218), so a net
-# released after the first round gets new guides along its own wires.
+# pin. The next attempt then releases the low frozen wires over every cell
+# of an unrouted net.
 proc eco_route_changed {drc_report guides cells} {
     set block [ord::get_db_block]
     set margin [expr {[$block getDbUnitsPerMicron] / 5}]
@@ -321,18 +380,43 @@ proc eco_route_changed {drc_report guides cells} {
         }
         set markers [drt::detailed_route_num_drvs]
         puts "route: round $round leaves $markers markers"
-        if {$markers == 0 || $round == 3} {
-            break
-        }
-        foreach name [eco_report_nets $drc_report] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                eco_wire_guides $net
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        set zones [eco_marker_zones $drc_report [$block getDbUnitsPerMicron]]
+        break
     }
+    return $markers
+}
+
+# One more round in a session of its own, on the markers of DRC_REPORT: the
+# nets that they name and the low wires within 1 um of them are released,
+# each net with new guides along its own wires, and every other wire is
+# held. In the session of the first round the router keeps its design from
+# that round, and a second round there stopped on the guides of the nets
+# it released (DRT-0215, DRT-0218) that a new session routes (R026).
+proc eco_route_round {drc_report guides} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach name [eco_report_nets $drc_report] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            eco_wire_guides $net
+            odb::dbWire_destroy [$net getWire]
+            incr released
+        }
+    }
+    puts "route: $released nets named by the markers released"
+    eco_hold_wires $guides [eco_marker_zones $drc_report [$block getDbUnitsPerMicron]] 0
+    set held [eco_hold_wires $guides {}]
+    set failed [catch {
+        detailed_route \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -output_drc      $drc_report \
+            -verbose 1
+    } message]
+    eco_release_wires $held $guides
+    if {$failed} {
+        error $message
+    }
+    set markers [drt::detailed_route_num_drvs]
+    puts "route: the round leaves $markers markers"
     return $markers
 }
 
