@@ -71,9 +71,15 @@ only for them.
          folder, a buffer at each shared or long      timing
          slice input
    R021  top R020 with long wires split and           repair after extraction, GDS,
-         ``copy_ready`` hold cells in the last repair sign-off and flat timing
+         ``copy_ready`` hold cells in the last        sign-off and flat timing
+         repair
    R022  top R021 with LVT on the paths into slice    final stage, GDS, sign-off and flat
          pins under 20 ps of slack                    timing
+   R025  both levels and the late change by one       all stages, sign-off of four levels,
+         ``make signoff`` from a clean checkout of    own checks; slice signed off, top
+         commit 1c33585                               -2.9 ps setup at SS (open)
+   R026  late change ECO: held wires take their       route stage of the late change
+         patches; later route rounds in own sessions  (diagnostic)
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -1158,8 +1164,9 @@ content of its inputs changes.
              chain 2 and the clock leaf of their nearest frozen neighbour,
              and the new cells are legalized with every frozen cell locked.
    route     The changed nets are routed while every other routed net is
-             held in place as special wiring. Only the M1 to M3 wires that
-             run over a new cell are released and routed again.
+             held in place as special wiring, its wire patches included.
+             Only the M1 to M3 wires that run over a new cell are released
+             and routed again.
    eco       After extraction, ``repair_design``, hold repair with the
              frozen slice's margin of 14 ps and setup repair with a margin
              of 10 ps. New and resized cells are legalized and routed as in
@@ -1180,7 +1187,13 @@ that padding, the new cells left more pins in the decision unit than its
 M2 and M3 tracks could reach, and the repair round's route did not
 converge there (R023). A route round that leaves markers is followed by
 one that releases the nets that the markers name and every low wire within
-1 um of each marker, and holds the rest. A released frozen net gets new
-guides along its own wires, because the stored guides of some frozen nets
-miss their pins and stop the router (DRT-0218). At most three rounds are
-run.
+1 um of each marker, and holds the rest, each in a session of its own: a
+second round in the session of the first stopped on the released nets'
+guides (DRT-0218), which a new session routes (R026). A released frozen
+net gets new guides along its own wires. At most three rounds are run.
+The held copy of a wire is read through the wire path iterator, which
+skips the wire's patches, so the patches are read from a DEF of the block
+and added; without them the router missed 534 markers against held wires
+that a fresh check found (R024, R026). With them the first round of R026
+still wrote a database in which a fresh check finds 442 markers, for a
+reason not found yet.

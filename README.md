@@ -12,28 +12,29 @@ reached over an asynchronous register port.
 
 ![Top after routing, runs R021 and R022 (the same layout): the west region, eight slices and the south channel](runs/r021_top_final.png)
 
-The design without the late change is signed off by its parts, and the
-design with it is not. The RTL is frozen at commit ce4000e. Both levels
-were rebuilt by `make` in an empty build folder (R020), the top's last
-repair and final stage were run again on R020's route (R021), and the
-final stage once more with a threshold voltage swap on the tightest paths
-into slice pins (R022). The slice (`mrs_slice`, identical to R018) and
-the top (`mrs`, R022) each give **SIGNOFF PASS**, flat timing passes in
-both modes at SS and FF, and every own check passes. Each slice input on
-a shared or long net now has its own buffer at the pin, which took flat
-functional setup from -144.7 ps (R017) to +7.30 ps. The sign-off runs and
-own checks were started by hand on the databases that `make` built, so
-one `make signoff` over the final flow, which now also builds and signs
-off the late change, has not been run. The late change (section 11 of the
+The design is not signed off. The RTL is frozen at commit ce4000e. One
+`make signoff` from a clean checkout of commit 1c33585 (R025, 4 h 37 min
+on 15 cores) built every level and ran every sign-off and own check: the
+slice (`mrs_slice`) gives **SIGNOFF PASS** with the figures of R018, flat
+timing passes in both modes at SS and FF (func setup +7.97 ps, hold
++6.12 ps), and every own check of the frozen design passes, but the top
+(`mrs`) built afresh misses setup by 2.86 ps at SS on four `copy_ready`
+inputs of slice 6 and gives SIGNOFF FAIL. The top of R022, made by
+rerunning the top's last stages on earlier databases, had passed at
++0.7 ps; in R025 the final stage's LVT swap found no slice input under
+20 ps of slack and swapped nothing. The late change (section 11 of the
 specification) is specified, reviewed and patched with its testbench,
-whose runs pass on the patched RTL. Its ECO stage on the routed slice
-now reaches a final database and views (R024), and neither changed level
-is signed off: the changed slice misses setup by 10.9 ps and hold by
-15.4 ps at one endpoint each, has 21 pins over the slew limit and 559
-routing markers against held wires, and the top's GDS still holds the
-frozen slice. The frozen levels were judged again with signoff 1.6d in
-R024 and pass. SRAM timing and power rest on typical-only views and are
-estimates.
+whose runs pass on the patched RTL. Its ECO stage reaches a final
+database and views (R024), and neither changed level is signed off: the
+changed slice misses setup by 10.9 ps and hold by 15.4 ps at one endpoint
+each, has 21 pins over the slew limit and 559 routing markers. R026 found
+one cause of those markers (the held copies of frozen wires lacked the
+wires' patches) and fixed the held copies and the later route rounds, but
+the route stage with the fix still writes a database with 442 markers by
+a fresh check; the ECO stage has not been run through with the fixes. The top
+after the change now has its own GDS with the changed slice merged in,
+which passes lvs. SRAM timing and power rest on typical-only views and
+are estimates.
 
 ## Targets and results
 
@@ -46,69 +47,80 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 29 passed | R020 (= R018) |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (lock N/A in a clone) | R025 (= R018) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed | R022 |
-| Top setup at SS, extracted | 0 ps at least | +0.7 ps (estimate) | R022 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +12.7 ps (estimate) | R022 |
+| Top sign-off | SIGNOFF PASS | FAIL, 28 passed, failed slack (R022: PASS) | R025 |
+| Top setup at SS, extracted | 0 ps at least | -2.86 ps (estimate; R022: +0.7 ps) | R025 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +13.0 ps (estimate) | R025 |
 | Top slew at SS | 320 ps at most | 0 pins over | R022 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +7.30 ps, +4.85 ps (estimate) | R022 with R018, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +635.05 ps, +3.57 ps (estimate) | R022 with R018, `make flat-timing` |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +7.97 ps, +6.12 ps (estimate) | R025, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +633.39 ps, +7.69 ps (estimate) | R025, `make flat-timing` |
 | Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R022 |
 | Top power at the workload, TT | | 463.4 mW (estimate) | R022 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
 | Top clock: slice pins, top flops minus slice flops, SS | | 286.4 to 318.4 ps, -8.0 ps | R021, final |
 | Top clock skew at its own flops, SS | | 38.8 ps (R017: 25.7 ps) | R021, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R022, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R022 with R018, `make slvt-share` |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R025, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice (R018), 16.46% top, 16.01% flat | R025, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
 | Top's own cells (estimate 12,000) | | 20,249 routed | R021 |
 | Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
 | Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers | R024 |
-| Top after the late change: setup, hold | 0 ps at least | +0.1 ps, +12.7 ps (estimate); FAIL on GDS (lvs, drc) | R024 |
+| Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate); drc shows the changed slice's markers | R025 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R020, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops | R022 with R018, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R025, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736) | R025, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- One `make signoff` over the current flow has not been run. R020 built
-  both levels with `make` from an empty build folder, R021 and R022 reran
-  the top's last stages with `make`, and the sign-off command and own
-  checks were started by hand on those databases.
-- Flat functional setup passes by 7.30 ps only because the final stage
-  swaps the worst paths into slice pins with under 20 ps of slack at the
-  top to LVT. The slice's timing view puts the required time at a spine
+- The top misses sign-off in the clean run R025: setup -2.86 ps at SS
+  from `copy_ready[26]` to `u_slice_6/copy_ready[2]` (four endpoints,
+  -8.7 ps in all). Rebuilt from placement in one run, the top has 20,227
+  cells of its own against 20,249 in R021 and R022, and its final stage's
+  LVT swap found no slice input under 20 ps of slack where R022 swapped
+  ten cells. Why the full rebuild differs from R020 to R022 is not known
+  yet (signoff/pending, mrs:slack).
+- Flat functional setup passed by 7.30 ps in R022 only because the final
+  stage swapped the worst paths into slice pins with under 20 ps of slack
+  at the top to LVT (R025: +7.97 ps with no swap). The slice's timing view puts the required time at a spine
   pin about 17.6 ps later than its netlist (R021), so the top's own
   timing is optimistic there. The final stage's own report after that
   swap gives a wrong worst slack of -1,020.4 ps (stale timer values after
   the database's swapMaster); sign-off and a fresh session time it
   afresh (R022 record).
-- The late change is not signed off (R024, signoff/pending). The ECO
-  stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells added,
-  626 removed, 25 scan flops stitched), places new cells four sites apart
-  and routes the changed nets with every other wire held as special
-  wiring. The changed slice keeps its outline, pins and placement goal,
-  and passes bench, equivalence, gate simulation, mutants and IR, but
-  misses setup (-10.9 ps), hold (-15.4 ps) and slew (21 pins), and
-  sign-off finds 559 routing markers (mostly corner spacing) between
-  rerouted and held wires that the router does not check. Later route
-  rounds stop on the released nets' guides (DRT-0218). The top after the
-  change times at +0.1 ps setup and +12.7 ps hold on the changed views,
-  and its GDS must still be merged with the changed slice's. Flat timing
-  fails in func mode (setup -3.16 ps, hold -11.99 ps), the scan shift
-  simulation of the changed slice passes (8 chains, 6,327 flops),
-  and release 1.0 has not been run. Its RTL, model and testbench patches
-  are in eco/ and pass the bench, coverage and mutants in CI.
+- The late change is not signed off (R024, R025, signoff/pending). The
+  ECO stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells
+  added, 626 removed, 25 scan flops stitched), places new cells four
+  sites apart and routes the changed nets with every other wire held as
+  special wiring. The changed slice keeps its outline, pins and placement
+  goal, and passes bench, equivalence, gate simulation, mutants and IR,
+  but misses setup (-10.9 ps), hold (-15.4 ps) and slew (21 pins), and
+  sign-off finds 559 routing markers. R026 traced the markers to the held
+  copies of frozen wires, which lacked the wires' patches (the wire path
+  iterator skips them): with the patches held too, the router's first
+  round counts 4 markers, but a fresh check of the database it writes
+  finds 442 and the two nets those 4 name have no wires, for a reason not
+  yet found. Rounds after the first now run in sessions of their own,
+  since a second round in the first's session stopped on guides
+  (DRT-0218) that a fresh session routes. These fixes have not been run
+  through the repair round, final stage and sign-off.
+  The setup miss comes from a 132 um detour of the new flag's output net.
+  The top after the change has its own GDS with the changed slice's
+  (`make mrs_eco-gds`), which passes lvs; its drc shows the changed
+  slice's markers. Flat timing with eight changed slices fails in func
+  mode (setup -3.16 ps, hold -11.99 ps, the changed slice's own paths),
+  the scan shift simulations with the changed slice pass, and release
+  1.0 has not been run. Its RTL, model and testbench patches are in eco/
+  and pass the bench, coverage and mutants in CI.
 - The top's clock reaches slices 6 and 7 about 16 ps before the mean of
   the eight slice pins and slices 2 and 3 about 15 ps after it at SS. The
   `copy_ready` paths into slices 6 and 7 are the top's tightest setup
