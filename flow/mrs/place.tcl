@@ -352,7 +352,7 @@ foreach bterm [$block getBTerms] {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
         error "[$bterm getName]: port buffer [$buffer getName] drives [llength $loads] pins, expected one slice pin"
     }
     set slice_pin [lindex $loads 0]
