@@ -88,6 +88,11 @@ foreach inst [$block getInsts] {
 }
 puts "vt_swap: $path_swapped cells on paths into slice pins swapped to LVT"
 
+# find_timing_paths -through leaves its filtered arrivals behind: the
+# worst slack read -1017.3 ps after the loop where report_checks gave
+# -0.2 ps (R025), so the arrivals are computed again for the figures.
+sta::arrivals_invalid
+
 # --------------------------------------------------------------------------
 # Final database and reports
 # --------------------------------------------------------------------------
