@@ -328,45 +328,6 @@ global_connect
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# Each copy_ready port drives one slice pin a few um below it, and the
-# slice buffers the pin itself. A port buffer there costs 22 ps at SS of
-# the 45 ps that the input delay and the slice's budget leave the top
-# (R025: -2.86 ps from copy_ready[26] into u_slice_6, behind a
-# BUFx6f_ASAP7_75t_SL). These ports therefore drive their slice pins
-# directly. Their hold at FF had 43 ps or more (R025).
-set unbuffered 0
-foreach bterm [$block getBTerms] {
-    if {![string match {copy_ready\[*\]} [$bterm getName]]} {
-        continue
-    }
-    set port_net [$bterm getNet]
-    set sinks [$port_net getITerms]
-    if {[llength $sinks] != 1} {
-        error "[$bterm getName]: [llength $sinks] loads after buffer_ports, expected its port buffer"
-    }
-    set buffer [[lindex $sinks 0] getInst]
-    set buffered [[$buffer findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$buffered getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-        error "[$bterm getName]: port buffer [$buffer getName] drives [llength $loads] pins, expected one slice pin"
-    }
-    set slice_pin [lindex $loads 0]
-    $slice_pin disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffered
-    $slice_pin connect $port_net
-    incr unbuffered
-}
-if {$unbuffered != 32} {
-    error "copy_ready: $unbuffered of 32 port buffers removed"
-}
-puts "place: $unbuffered copy_ready port buffers removed"
-
 estimate_parasitics -placement
 repair_design
 

@@ -26,6 +26,92 @@ foreach inst [$block getInsts] {
 global_connect
 
 # --------------------------------------------------------------------------
+# Slice clock taps
+# --------------------------------------------------------------------------
+# The trunk is one tree of equal arms, but on the extracted wires its taps
+# reached slices 6 and 7 17 ps earlier at SS than the other six (R025:
+# 290.4 against 307.4 ps at the slice pins), and their copy_ready inputs
+# had 13 ps less setup slack than the other slices' (R025: -2.86 against
+# +11.2 ps at least). A trunk buffer that feeds only slice pins, through
+# other trunk buffers, all of them more than 4 ps before the latest slice
+# pin, takes the RVT cell of the same footprint, the one nearest the root
+# first, one at a time. Paths out of those slices and hold into them had
+# 20 ps and more to spare (R025).
+source [file join [file dirname [info script]] balance.tcl]
+
+# Slice clock pins below a trunk buffer, or {} where it feeds anything else
+proc trunk_slice_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] getName] eq "mrs_slice"} {
+            lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+        } elseif {[string match clk_trunk_* [$load getName]]} {
+            set below [trunk_slice_pins $load]
+            if {![llength $below]} {
+                return {}
+            }
+            lappend pins {*}$below
+        } else {
+            return {}
+        }
+    }
+    return $pins
+}
+
+set tap_swapped 0
+for {set round 0} {$round < 16} {incr round} {
+    # the clock arrivals are read after timing is brought up to date
+    sta::worst_slack -max
+    set arrival {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mrs_slice"} {
+            dict set arrival [$inst getName]/clk [clock_arrival [get_pins [$inst getName]/clk] slow]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set chosen ""
+    set chosen_pins 0
+    foreach inst [$block getInsts] {
+        if {![string match clk_trunk_* [$inst getName]] || ![regexp {_L$} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins [trunk_slice_pins $inst]
+        if {![llength $pins]} {
+            continue
+        }
+        set early 1
+        foreach pin $pins {
+            if {[dict get $arrival $pin] >= $latest - 4.0} {
+                set early 0
+            }
+        }
+        if {$early && [llength $pins] > $chosen_pins} {
+            set chosen $inst
+            set chosen_pins [llength $pins]
+        }
+    }
+    if {$chosen eq ""} {
+        break
+    }
+    set slower [[ord::get_db] findMaster [regsub {_L$} [[$chosen getMaster] getName] _R]]
+    if {$slower eq "NULL"} {
+        error "vt_swap: no RVT cell for [$chosen getName]"
+    }
+    $chosen swapMaster $slower
+    incr tap_swapped
+    puts "vt_swap: [$chosen getName] to RVT, $chosen_pins slice pins below, latest slice pin [format %.1f $latest] ps"
+}
+sta::worst_slack -max
+foreach pin [lsort [dict keys $arrival]] {
+    puts [format "vt_swap: %s at %.1f ps, slow" $pin [clock_arrival [get_pins $pin] slow]]
+}
+puts "vt_swap: $tap_swapped trunk buffers swapped to RVT"
+
+# --------------------------------------------------------------------------
 # Threshold voltage swap
 # --------------------------------------------------------------------------
 
@@ -110,7 +196,7 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final.v
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-top_figures $reports/final.txt [list vt_swapped [expr {$swapped + $path_swapped}]]
+top_figures $reports/final.txt [list vt_swapped [expr {$swapped + $path_swapped}] trunk_swapped $tap_swapped]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $reports/final_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 \
