@@ -62,21 +62,36 @@ proc trunk_slice_pins {inst} {
     return $pins
 }
 
-set tap_swapped 0
-for {set round 0} {$round < 16} {incr round} {
-    # the clock arrivals are read after timing is brought up to date
+# Slice pin arrivals at SS, timing brought up to date first
+proc slice_pin_arrivals {} {
     sta::worst_slack -max
     set arrival {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq "mrs_slice"} {
             dict set arrival [$inst getName]/clk [clock_arrival [get_pins [$inst getName]/clk] slow]
         }
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    return $arrival
+}
+
+# The target is the latest slice pin before any swap. A swap that puts a
+# slice pin more than 2 ps past it is taken back, so the taps only close
+# up on the latest and never chase it: without that bound, a first version
+# swapped 16 buffers on the clean run's database and moved the latest
+# slice pin from 315.4 to 340.0 ps, with slices 6 and 7 still early.
+set arrival [slice_pin_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $arrival]]
+foreach pin [lsort [dict keys $arrival]] {
+    puts [format "vt_swap: %s at %.1f ps before, slow" $pin [dict get $arrival $pin]]
+}
+set tap_swapped 0
+set tried {}
+while 1 {
     set chosen ""
-    set chosen_pins 0
+    set chosen_pins {}
     foreach inst [$block getInsts] {
-        if {![string match clk_trunk_* [$inst getName]] || ![regexp {_L$} [[$inst getMaster] getName]]} {
+        if {![string match clk_trunk_* [$inst getName]] || ![regexp {_L$} [[$inst getMaster] getName]] ||
+                [dict exists $tried [$inst getName]]} {
             continue
         }
         set pins [trunk_slice_pins $inst]
@@ -85,29 +100,39 @@ for {set round 0} {$round < 16} {incr round} {
         }
         set early 1
         foreach pin $pins {
-            if {[dict get $arrival $pin] >= $latest - 4.0} {
+            if {[dict get $arrival $pin] >= $target - 4.0} {
                 set early 0
             }
         }
-        if {$early && [llength $pins] > $chosen_pins} {
+        if {$early && [llength $pins] > [llength $chosen_pins]} {
             set chosen $inst
-            set chosen_pins [llength $pins]
+            set chosen_pins $pins
         }
     }
     if {$chosen eq ""} {
         break
     }
-    set slower [[ord::get_db] findMaster [regsub {_L$} [[$chosen getMaster] getName] _R]]
+    dict set tried [$chosen getName] 1
+    set faster [$chosen getMaster]
+    set slower [[ord::get_db] findMaster [regsub {_L$} [$faster getName] _R]]
     if {$slower eq "NULL"} {
         error "vt_swap: no RVT cell for [$chosen getName]"
     }
     $chosen swapMaster $slower
+    set arrival [slice_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[lmap pin $chosen_pins {dict get $arrival $pin}]]
+    if {$latest > $target + 2.0} {
+        $chosen swapMaster $faster
+        set arrival [slice_pin_arrivals]
+        puts [format "vt_swap: %s kept, RVT would put its slice pins at %.1f ps" [$chosen getName] $latest]
+        continue
+    }
     incr tap_swapped
-    puts "vt_swap: [$chosen getName] to RVT, $chosen_pins slice pins below, latest slice pin [format %.1f $latest] ps"
+    puts [format "vt_swap: %s to RVT, %d slice pins below, the latest now %.1f ps, target %.1f ps" \
+        [$chosen getName] [llength $chosen_pins] $latest $target]
 }
-sta::worst_slack -max
 foreach pin [lsort [dict keys $arrival]] {
-    puts [format "vt_swap: %s at %.1f ps, slow" $pin [clock_arrival [get_pins $pin] slow]]
+    puts [format "vt_swap: %s at %.1f ps, slow" $pin [dict get $arrival $pin]]
 }
 puts "vt_swap: $tap_swapped trunk buffers swapped to RVT"
 
