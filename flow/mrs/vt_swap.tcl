@@ -204,6 +204,62 @@ puts "vt_swap: $path_swapped cells on paths into slice pins swapped to LVT"
 # -0.2 ps (R025), so the arrivals are computed again for the figures.
 sta::arrivals_invalid
 
+# Setup misses and slew misses that the repair left on the extracted
+# wires, at SS: the RVT cells on each path under 2 ps of setup slack, and
+# the RVT driver of each pin over its slew limit, take the LVT cell of the
+# same footprint (R028: -0.7 ps from u_west_station/count_data_out[17] to
+# u_count_return/sum_high[4], and 333.9 ps of slew at
+# g_half[0].u_inner_merge/_27_/A).
+proc lvt_swap {inst} {
+    set master [$inst getMaster]
+    if {![regexp {_R$} [$master getName]]} {
+        return 0
+    }
+    set faster [[ord::get_db] findMaster [regsub {_R$} [$master getName] _L]]
+    if {$faster eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $faster
+    return 1
+}
+
+set late_swapped 0
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 2.0 \
+        -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL"} {
+                incr late_swapped [lvt_swap $inst]
+            }
+        }
+    }
+}
+sta::arrivals_invalid
+puts "vt_swap: $late_swapped cells on paths under 2 ps of setup slack swapped to LVT"
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [sta::redirect_string_end]
+set slew_swapped 0
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst ne "NULL"} {
+            incr slew_swapped [lvt_swap $inst]
+        }
+    }
+}
+puts "vt_swap: $slew_swapped drivers of pins over the slew limit swapped to LVT"
+
 # --------------------------------------------------------------------------
 # Final database and reports
 # --------------------------------------------------------------------------
@@ -221,7 +277,7 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build/final.v
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-top_figures $reports/final.txt [list vt_swapped [expr {$swapped + $path_swapped}] trunk_swapped $tap_swapped]
+top_figures $reports/final.txt [list vt_swapped [expr {$swapped + $path_swapped + $late_swapped + $slew_swapped}] trunk_swapped $tap_swapped]
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $reports/final_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} -digits 1 \
