@@ -8,8 +8,12 @@
 # flows keep their pinned thread counts. The order follows the data: the
 # slice first, then the top and the changed slice side by side, then the
 # sign-off runs and the own checks. A job whose input failed is not run,
-# and make -k names it. With --record in SIGNOFF_FLAGS the four sign-off
-# runs follow one another, since each renews runs/signoff.csv. A sign-off
+# and make -k names it. A top's sign-off waits for its slice's, whose
+# report its levels check reads and whose power it counts: run beside it,
+# the top's found the slice's report folder emptied (R028: levels failed
+# and the power left the slices out). With --record in SIGNOFF_FLAGS the
+# four sign-off runs follow one another, since each renews
+# runs/signoff.csv. A sign-off
 # run that ends SIGNOFF OPEN exits 0, so its job line names the verdict.
 
 SHELL       := /bin/bash
@@ -64,11 +68,11 @@ handoff: top eco
 .PHONY: so-mrs_slice so-mrs so-mrs_slice_eco so-mrs_eco
 so-mrs_slice: slice
 	$(call job,so-mrs_slice,$(SIGNOFF) run signoff/mrs_slice.toml $(SIGNOFF_FLAGS))
-so-mrs: top $(if $(RECORD),so-mrs_slice)
+so-mrs: top so-mrs_slice
 	$(call job,so-mrs,$(SIGNOFF) run signoff/mrs.toml $(SIGNOFF_FLAGS))
 so-mrs_slice_eco: eco $(if $(RECORD),so-mrs)
 	$(call job,so-mrs_slice_eco,$(SIGNOFF) run signoff/mrs_slice_eco.toml $(SIGNOFF_FLAGS))
-so-mrs_eco: eco-top $(if $(RECORD),so-mrs_slice_eco)
+so-mrs_eco: eco-top so-mrs_slice_eco
 	$(call job,so-mrs_eco,$(SIGNOFF) run signoff/mrs_eco.toml $(SIGNOFF_FLAGS))
 
 # --------------------------------------------------------------------------
