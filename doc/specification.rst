@@ -80,6 +80,12 @@ only for them.
          commit 1c33585                               -2.9 ps setup at SS (open)
    R026  late change ECO: held wires take their       route stage of the late change
          patches; later route rounds in own sessions  (diagnostic)
+   R027  top without ``copy_ready`` port buffers;     top trial stopped at the repair
+         slice taps levelled by RVT trunk buffers;    (-14.1 ps); levelled R025 top
+         ECO route judged by sign-off                 +9.2 ps by sign-off; ECO route open
+   R028  both levels by ``make signoff`` in a clean   slice signed off; top setup +3.6 ps,
+         clone, restarted on the top's fixes up to    hold +12.0 ps, flat timing passes;
+         commit 0c6b49b                               one slew pin over (open)
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -780,6 +786,17 @@ routing. R014 had the west arm's slice pins about 20 ps after the east
 arm's at SS and R015 12.4 ps, less than one delay stage: a stage ahead of
 the east arm's first buffer made that arm 34.5 ps the later (R015).
 
+Within an arm the taps are levelled at the end. On the extracted wires of
+R025 the trunk reached slices 6 and 7 17 ps before the other six at SS
+(290.4 against 307.3 to 309.5 ps), which left their ``copy_ready`` inputs
+13 ps less setup slack than the other slices' and missed by 2.86 ps. The
+final stage gives a trunk buffer whose slice pins all see the clock more
+than 4 ps before the latest slice pin the RVT cell of the same footprint,
+nearest the root first, and times again after each swap. On R025's
+database it swapped three buffers and the slice pins lay within 307.3 to
+311.2 ps (R027). A swap keeps the footprint and the wires, so the
+extracted parasitics stand.
+
 The tree builder gives the ungated registers of a clock net a tree of
 their own behind a chain of delay buffers, sized from its estimate of the
 clock gates' insertion delay. Both levels correct that chain after the
@@ -1193,7 +1210,13 @@ guides (DRT-0218), which a new session routes (R026). A released frozen
 net gets new guides along its own wires. At most three rounds are run.
 The held copy of a wire is read through the wire path iterator, which
 skips the wire's patches, so the patches are read from a DEF of the block
-and added; without them the router missed 534 markers against held wires
-that a fresh check found (R024, R026). With them the first round of R026
-still wrote a database in which a fresh check finds 442 markers, for a
-reason not found yet.
+and added. A fresh ``drt::check_drc`` of a whole database is no measure
+here: it finds 211 markers on the frozen slice, where sign-off's routing
+check finds none (R027). Sign-off's routing check on the first round of
+R026 finds no marker of the rules that the patches settle, but 211 corner
+spacing markers between rerouted and held wires, which the router does not
+check against held wires made special, and two open nets, whose wires the
+round lost (R027). A route of the whole patched slice with every wire in
+place, in which the router checks every rule, stopped on scan pins without
+an access point (DRT-1231) in four attempts, the last after every scan
+enable net was routed again (R027). The changed slice's routing is open.

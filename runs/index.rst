@@ -43,6 +43,8 @@ clock tree uses ideal clocks, so it is an estimate.
    R024  eco slice    sign-off       -10.9     -10.9     -15.4     0         559    3,983.9     spread new cells; routing markers against held wires
    R025  both         sign-off       -2.9      -8.7      +13.0     0         0      \-          ``make signoff``, 1c33585; slice PASS
    R026  eco slice    route stage    \-        \-        \-        \-        4      \-          held wires keep their patches
+   R027  mrs          sign-off       +9.2      0         +13.0     \-        \-     \-          R025 top, slice taps levelled (slack only); ECO route 211
+   R028  both         sign-off       +3.6      0         +12.0     0         0      2,849.8     ``make signoff`` restarted, 0c6b49b; 1 slew pin
    ====  ===========  =============  ========  ========  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

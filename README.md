@@ -10,31 +10,29 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, runs R021 and R022 (the same layout): the west region, eight slices and the south channel](runs/r021_top_final.png)
+![Top after routing, run R028: the west region, eight slices and the south channel](runs/r028_top_final.png)
 
-The design is not signed off. The RTL is frozen at commit ce4000e. One
-`make signoff` from a clean checkout of commit 1c33585 (R025, 4 h 37 min
-on 15 cores) built every level and ran every sign-off and own check: the
-slice (`mrs_slice`) gives **SIGNOFF PASS** with the figures of R018, flat
-timing passes in both modes at SS and FF (func setup +7.97 ps, hold
-+6.12 ps), and every own check of the frozen design passes, but the top
-(`mrs`) built afresh misses setup by 2.86 ps at SS on four `copy_ready`
-inputs of slice 6 and gives SIGNOFF FAIL. The top of R022, made by
-rerunning the top's last stages on earlier databases, had passed at
-+0.7 ps; in R025 the final stage's LVT swap found no slice input under
-20 ps of slack and swapped nothing. The late change (section 11 of the
-specification) is specified, reviewed and patched with its testbench,
-whose runs pass on the patched RTL. Its ECO stage reaches a final
-database and views (R024), and neither changed level is signed off: the
-changed slice misses setup by 10.9 ps and hold by 15.4 ps at one endpoint
-each, has 21 pins over the slew limit and 559 routing markers. R026 found
-one cause of those markers (the held copies of frozen wires lacked the
-wires' patches) and fixed the held copies and the later route rounds, but
-the route stage with the fix still writes a database with 442 markers by
-a fresh check; the ECO stage has not been run through with the fixes. The top
-after the change now has its own GDS with the changed slice merged in,
-which passes lvs. SRAM timing and power rest on typical-only views and
-are estimates.
+The design is not signed off. The RTL is frozen at commit ce4000e.
+R028 ran `make signoff` in a clean clone and was restarted three times in
+it on fixes to the top's last stages, up to commit 0c6b49b (so it is not
+one run of one commit; the record lists which stage ran at which commit).
+The slice (`mrs_slice`) gives **SIGNOFF PASS** with the figures of R018.
+The top (`mrs`) now meets timing by sign-off (setup +3.58 ps at SS, hold
++12.02 ps at FF), after its final stage levels the trunk taps of slices 6
+and 7, which came 17 ps early, and swaps the last paths under 2 ps to LVT.
+It still gives SIGNOFF FAIL: one pin is 13.9 ps over the 320 ps slew limit
+at SS (listed in signoff/pending), and its levels and power figures in that
+run are an artefact of the restart (its sign-off ran beside the slice's).
+Flat timing passes in both modes at SS and FF (func setup +3.58 ps, hold
++11.04 ps), and every own check of the frozen design passes. The late
+change (section 11 of the specification) is specified, reviewed and
+patched with its testbench, whose runs pass on the patched RTL. Its ECO
+stage reaches a final database and views (R024), and neither changed level
+is signed off: sign-off's routing check finds 211 corner spacing markers
+and two open nets after the route around held wires (R027), and a route
+of the whole slice with its wires in place stopped on scan pins without
+an access point. SRAM timing and power rest on typical-only views and are
+estimates.
 
 ## Targets and results
 
@@ -47,56 +45,61 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (lock N/A in a clone) | R025 (= R018) |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (lock compared in a run with `--record`) | R028 (= R018) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | FAIL, 28 passed, failed slack (R022: PASS) | R025 |
-| Top setup at SS, extracted | 0 ps at least | -2.86 ps (estimate; R022: +0.7 ps) | R025 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +13.0 ps (estimate) | R025 |
-| Top slew at SS | 320 ps at most | 0 pins over | R022 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +7.97 ps, +6.12 ps (estimate) | R025, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +633.39 ps, +7.69 ps (estimate) | R025, `make flat-timing` |
+| Top sign-off | SIGNOFF PASS | FAIL, 25 passed; failed electrical (1 slew pin), levels and record (restart artefact), slack (stale pending row) | R028 |
+| Top setup at SS, extracted | 0 ps at least | +3.58 ps (estimate; R025: -2.86 ps) | R028 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +12.02 ps (estimate) | R028 |
+| Top slew at SS | 320 ps at most | 1 pin over, 333.9 ps (R025: none) | R028 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +3.58 ps, +11.04 ps (estimate) | R028, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +625.15 ps, +12.02 ps (estimate) | R028, `make flat-timing` |
 | Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R022 |
 | Top power at the workload, TT | | 463.4 mW (estimate) | R022 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
-| Top clock: slice pins, top flops minus slice flops, SS | | 286.4 to 318.4 ps, -8.0 ps | R021, final |
-| Top clock skew at its own flops, SS | | 38.8 ps (R017: 25.7 ps) | R021, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R025, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice (R018), 16.46% top, 16.01% flat | R025, `make slvt-share` |
+| Top clock: slice pins at SS | | 310.8 to 317.0 ps (R025: 290.4 to 309.5 ps) | R028, final |
+| Top clock skew at its own flops, SS | | 40.1 ps (R017: 25.7 ps) | R028, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R028, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R028, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
-| Top's own cells (estimate 12,000) | | 20,249 routed | R021 |
+| Top's own cells (estimate 12,000) | | 20,245 routed | R028 |
 | Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
-| Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers | R024 |
+| Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers (R027 route: 211 markers, 2 open nets) | R024, R027 |
 | Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate); drc shows the changed slice's markers | R025 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R025, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736) | R025, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R028, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (R028; with the changed slice: 53,736, R025) | R028, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- The top misses sign-off in the clean run R025: setup -2.86 ps at SS
-  from `copy_ready[26]` to `u_slice_6/copy_ready[2]` (four endpoints,
-  -8.7 ps in all). Rebuilt from placement in one run, the top has 20,227
-  cells of its own against 20,249 in R021 and R022, and its final stage's
-  LVT swap found no slice input under 20 ps of slack where R022 swapped
-  ten cells. Why the full rebuild differs from R020 to R022 is not known
-  yet (signoff/pending, mrs:slack).
-- Flat functional setup passed by 7.30 ps in R022 only because the final
-  stage swapped the worst paths into slice pins with under 20 ps of slack
-  at the top to LVT (R025: +7.97 ps with no swap). The slice's timing view puts the required time at a spine
-  pin about 17.6 ps later than its netlist (R021), so the top's own
-  timing is optimistic there. The final stage's own report after that
-  swap gives a wrong worst slack of -1,020.4 ps (stale timer values after
-  the database's swapMaster); sign-off and a fresh session time it
-  afresh (R022 record).
+- The top misses sign-off in R028 on one pin over the slew limit at SS:
+  `g_half[0].u_inner_merge/_27_/A` at 333.9 ps against 320 ps, on a
+  slice's register read data wire. The repair stage buffers loads over
+  256 ps on the parasitics from before its own reroute, and this net
+  reached its slew after it. R025's top, from the same scripts up to the
+  repair, had none: the top does not rebuild to the same database from
+  run to run (20,245 against 20,227 own cells, 43 against 49 long-wire
+  loads buffered), for a reason not found (signoff/pending,
+  mrs:electrical).
+- R028 is not one clean run of one commit: it was restarted three times
+  in its clone on the top's fixes, and its top sign-off ran beside the
+  slice's, so its levels check found no slice report and its power left
+  the slices out (flow/signoff.mk now orders them). The late change's
+  stages did not run to the end in it.
+- The final stage's timing fixes are footprint swaps on the extracted
+  wires: RVT trunk buffers to level the slice taps (R028: 9), LVT on
+  paths under 2 ps of setup slack and into slice pins under 20 ps (R028:
+  5). The slice's timing view puts the required time at a spine pin about
+  17.6 ps later than its netlist (R021), so the top's own timing is
+  optimistic there; flat timing covers it and passes (R028).
 - The late change is not signed off (R024, R025, signoff/pending). The
   ECO stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells
   added, 626 removed, 25 scan flops stitched), places new cells four
@@ -104,15 +107,14 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   special wiring. The changed slice keeps its outline, pins and placement
   goal, and passes bench, equivalence, gate simulation, mutants and IR,
   but misses setup (-10.9 ps), hold (-15.4 ps) and slew (21 pins), and
-  sign-off finds 559 routing markers. R026 traced the markers to the held
-  copies of frozen wires, which lacked the wires' patches (the wire path
-  iterator skips them): with the patches held too, the router's first
-  round counts 4 markers, but a fresh check of the database it writes
-  finds 442 and the two nets those 4 name have no wires, for a reason not
-  yet found. Rounds after the first now run in sessions of their own,
-  since a second round in the first's session stopped on guides
-  (DRT-0218) that a fresh session routes. These fixes have not been run
-  through the repair round, final stage and sign-off.
+  sign-off finds 559 routing markers. With the held wires' patches held
+  too (R026), sign-off's routing check still finds 211 corner spacing
+  markers between rerouted and held wires, which the router does not check
+  against held wires made special, and two nets that lost their wires
+  (R027). A route of the whole slice with every wire in place, where the
+  router checks every rule, stopped on scan pins without an access point
+  (DRT-1231) in four attempts (R027). The repair round, final stage and
+  sign-off have not been run on a route stage with the patches.
   The setup miss comes from a 132 um detour of the new flag's output net.
   The top after the change has its own GDS with the changed slice's
   (`make mrs_eco-gds`), which passes lvs; its drc shows the changed
@@ -121,10 +123,9 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   the scan shift simulations with the changed slice pass, and release
   1.0 has not been run. Its RTL, model and testbench patches are in eco/
   and pass the bench, coverage and mutants in CI.
-- The top's clock reaches slices 6 and 7 about 16 ps before the mean of
-  the eight slice pins and slices 2 and 3 about 15 ps after it at SS. The
-  `copy_ready` paths into slices 6 and 7 are the top's tightest setup
-  paths, and those into slices 2 and 3 needed delay buffers for flat hold.
+- The trunk reached slices 6 and 7 17 ps before the other slices at SS
+  on R025's extracted wires, for a reason in the wire not traced further
+  (R027); the final stage levels the taps after the fact.
 - The testbench cannot see at the ports which value a copy decided at the
   edge of a default verdict write uses, nor whether the register port
   waits for the synchronized busy level after its reset. Both rules are
