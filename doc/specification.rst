@@ -83,9 +83,9 @@ only for them.
    R027  top without ``copy_ready`` port buffers;     top trial stopped at the repair
          slice taps levelled by RVT trunk buffers;    (-14.1 ps); levelled R025 top
          ECO route judged by sign-off                 +9.2 ps by sign-off; ECO route open
-   R028  both levels by ``make signoff`` in a clean   slice signed off; top setup +3.6 ps,
-         clone, restarted on the top's fixes up to    hold +12.0 ps, flat timing passes;
-         commit 0c6b49b                               one slew pin over (open)
+   R028  both levels by ``make signoff`` in a clean   slice signed off; top SIGNOFF OPEN,
+         clone, restarted on the top's fixes up to    setup +3.6 ps, hold +12.0 ps, one
+         commit 0c6b49b                               slew pin over; flat timing passes
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

@@ -136,11 +136,26 @@ no pin over. It is listed in signoff/pending (mrs:electrical).
 
 The west region, the eight slices and the south channel, as in R021.
 
-4. Not run
+4. Sign-off with ``--record``
+============================
+
+``signoff run signoff/mrs.toml --record`` from the repository at commit
+0cc0cf4 (the pending row of R025's miss removed, the slew pin listed), on
+the same build folder, after the slice's run had passed there:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=463.36 period_ns=0.8333 setup_slack_ns=0.003579 hold_slack_ns=0.01202 ...
+   SIGNOFF OPEN mrs (not signed off): 28 passed; open: electrical; not applicable: frozen,
+   antenna, rebuilt, faults, record
+
+The levels check passes and each slice counts with its own run's 56.87
+mW. The one open item is the slew pin above.
+
+5. Not run
 ==========
 
-The sign-off of the top with ``--record`` was started from the repository
-on this build folder after the record above was written; its result is
-given in the specification's run table only if it ended before the
-commit. The late change (repair stage onwards, its sign-off and flat
-timing) and the hand-off set were not run to the end in R028.
+The late change (repair stage onwards, its sign-off and flat timing) and
+the hand-off set were not run to the end in R028.

@@ -20,9 +20,10 @@ The slice (`mrs_slice`) gives **SIGNOFF PASS** with the figures of R018.
 The top (`mrs`) now meets timing by sign-off (setup +3.58 ps at SS, hold
 +12.02 ps at FF), after its final stage levels the trunk taps of slices 6
 and 7, which came 17 ps early, and swaps the last paths under 2 ps to LVT.
-It still gives SIGNOFF FAIL: one pin is 13.9 ps over the 320 ps slew limit
-at SS (listed in signoff/pending), and its levels and power figures in that
-run are an artefact of the restart (its sign-off ran beside the slice's).
+Its sign-off with `--record` gives SIGNOFF OPEN (28 passed): one pin is
+13.9 ps over the 320 ps slew limit at SS (listed in signoff/pending); the
+run inside `make signoff` also failed levels and record, an artefact of
+its sign-off running beside the slice's.
 Flat timing passes in both modes at SS and FF (func setup +3.58 ps, hold
 +11.04 ps), and every own check of the frozen design passes. The late
 change (section 11 of the specification) is specified, reviewed and
@@ -51,14 +52,14 @@ the SRAMs' typical-only views is an estimate.
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | FAIL, 25 passed; failed electrical (1 slew pin), levels and record (restart artefact), slack (stale pending row) | R028 |
+| Top sign-off | SIGNOFF PASS | OPEN, 28 passed, open electrical (1 slew pin; `--record`, lock compared) | R028 |
 | Top setup at SS, extracted | 0 ps at least | +3.58 ps (estimate; R025: -2.86 ps) | R028 |
 | Top hold at FF, both modes, extracted | 0 ps at least | +12.02 ps (estimate) | R028 |
 | Top slew at SS | 320 ps at most | 1 pin over, 333.9 ps (R025: none) | R028 |
 | Flat setup at SS and hold at FF, func | 0 ps at least | +3.58 ps, +11.04 ps (estimate) | R028, `make flat-timing` |
 | Flat setup at SS and hold at FF, shift | 0 ps at least | +625.15 ps, +12.02 ps (estimate) | R028, `make flat-timing` |
 | Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R022 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R022 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R028 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
 | Top clock: slice pins at SS | | 310.8 to 317.0 ps (R025: 290.4 to 309.5 ps) | R028, final |
 | Top clock skew at its own flops, SS | | 40.1 ps (R017: 25.7 ps) | R028, final |
