@@ -162,3 +162,7 @@ export TOP_HOLD_MARGIN_PS = 14
 
 # Slew repair on routed parasitics aims this far under the limit, in percent
 export TOP_SLEW_MARGIN_PCT = 20
+
+# Loads still over this margin once the repair's nets are routed get a
+# buffer in the slew stage, in percent
+export TOP_ROUTED_SLEW_MARGIN_PCT = 10

@@ -6,7 +6,7 @@
 MRS_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 MRS_TOP_TARGETS = mrs-synth mrs-floorplan mrs-pdn mrs-scan mrs-place \
-                  mrs-cts mrs-rebalance mrs-route mrs-eco mrs-final \
+                  mrs-cts mrs-rebalance mrs-route mrs-eco mrs-slew mrs-final \
                   mrs-check-floorplan mrs-picture mrs-final-picture mrs-clean \
                   mrs_eco-gds
 
@@ -104,7 +104,28 @@ $(eval $(call top_back_stage,cts,$(TOP_BUILD)/place.odb,cts))
 $(eval $(call top_back_stage,rebalance,$(TOP_BUILD)/cts.odb,rebalance))
 $(eval $(call top_back_stage,route,$(TOP_BUILD)/rebalance.odb,route))
 $(eval $(call top_back_stage,eco,$(TOP_BUILD)/route.odb,eco))
-$(eval $(call top_back_stage,final,$(TOP_BUILD)/eco.odb,finish,vt_swap))
+$(eval $(call top_back_stage,final,$(TOP_BUILD)/slew.odb,finish,vt_swap))
+
+# Long-wire slew on the routed top: a check session, and while it lists
+# loads, a buffer session, at most twice. The last check reports the state
+# that the final stage takes.
+$(TOP_BUILD)/slew.odb: $(TOP_BUILD)/eco.odb $(MRS_TOP_DIR)/slew.tcl $(MRS_TOP_DIR)/corners.tcl \
+                       $(MRS_TOP_DIR)/config.mk
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	cp $< $@.work
+	for round in 1 2 3; do \
+	  rm -f $(TOP_REPORTS)/slew_loads_$$round.txt; \
+	  TOP_INPUT=$@.work TOP_OUTPUT=$@.work TOP_CORNERS=slow TOP_SLEW_STEP=check TOP_SLEW_ROUND=$$round \
+	    $(OPENROAD_STAGE) $(MRS_TOP_DIR)/slew.tcl 2>&1 | tee $(TOP_LOGS)/slew_check_$$round.log; \
+	  loads=$$(sed -n 's/^round .* long \([0-9]*\) short .*/\1/p' $(TOP_REPORTS)/slew_loads_$$round.txt); \
+	  if [ -z "$$loads" ]; then echo "slew: no count in $(TOP_REPORTS)/slew_loads_$$round.txt"; exit 1; fi; \
+	  if [ "$$loads" -eq 0 ] || [ $$round -eq 3 ]; then break; fi; \
+	  TOP_INPUT=$@.work TOP_OUTPUT=$@.work TOP_SLEW_STEP=buffer TOP_SLEW_ROUND=$$round \
+	    $(OPENROAD_STAGE) $(MRS_TOP_DIR)/slew.tcl 2>&1 | tee $(TOP_LOGS)/slew_buffer_$$round.log; \
+	done
+	mv $@.work $@
+
+mrs-slew: $(TOP_BUILD)/slew.odb
 
 
 # The final stage's second session works on the written database and SPEF,

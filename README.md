@@ -213,6 +213,7 @@ The main targets are listed below.
 | `make mrs-place` | top placed in build/mrs |
 | `make mrs-route` | top routed in build/mrs, on the slice views in build/mrs_slice/views |
 | `make mrs-eco` | top's clock offsets and repair on extracted parasitics, routed again |
+| `make mrs-slew` | long wires still over the slew target after that route buffered, at most two rounds |
 | `make mrs-final` | top to GDS in build/mrs |
 | `make mrs-final-picture` | picture of the routed top |
 | `make mrs_eco-gds` | the top's layout merged with the changed slice's GDS, in build/mrs_eco |
