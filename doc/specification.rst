@@ -86,6 +86,8 @@ only for them.
    R028  both levels by ``make signoff`` in a clean   slice signed off; top SIGNOFF OPEN,
          clone, restarted on the top's fixes up to    setup +3.6 ps, hold +12.0 ps, one
          commit 0c6b49b                               slew pin over; flat timing passes
+   R029  top slew stage on R028's repair database;    slew stage trial (stopped by memory);
+         ECO route rounds on a fresh check            ECO rounds do not converge
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -1219,4 +1221,8 @@ check against held wires made special, and two open nets, whose wires the
 round lost (R027). A route of the whole patched slice with every wire in
 place, in which the router checks every rule, stopped on scan pins without
 an access point (DRT-1231) in four attempts, the last after every scan
-enable net was routed again (R027). The changed slice's routing is open.
+enable net was routed again (R027). Route rounds on the markers of a fresh
+check, with the frozen slice's own markers left out, do not converge
+either: a round that released the 409 nets named by 289 such markers left
+292 others, against other held wires (R029). The changed slice's routing
+is open.
