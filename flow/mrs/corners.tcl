@@ -46,10 +46,12 @@ unset_case_analysis [get_ports scan_en]
 # against 362.7 ps), and the input budget counts from it. desc_valid gets
 # 10 ps only. Its shortest branch passed the top's own check by 14.2 ps and
 # flat missed by 5.5 ps (R011), and at 25 ps the repair put 118 ps of hold
-# buffers at its root, where they broke its setup by 39.9 ps (R012).
+# buffers at its root, where they broke its setup by 39.9 ps (R012). The
+# scan inputs of clk get 10 ps too: repaired to the top's own reference,
+# scan_in[5] missed flat shift hold by 1.48 ps (R030).
 proc add_repair_hold_checks {} {
     unset_case_analysis [get_ports {scan_in[*]}]
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 \
+    set_input_delay {*}[at_mean_arrival clk] -min -10.0 \
         [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set_input_delay {*}[at_mean_arrival clk_csr] -min 0.0 [get_ports {scan_in[8]}]
     set_input_delay {*}[at_mean_arrival clk] -min -25.0 [get_ports {desc_data[*]}]
