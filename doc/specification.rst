@@ -88,6 +88,9 @@ only for them.
          commit 0c6b49b                               slew pin over; flat timing passes
    R029  top slew stage on R028's repair database;    slew stage trial (stopped by memory);
          ECO route rounds on a fresh check            ECO rounds do not converge
+   R030  both levels by one ``make signoff`` in a     slice signed off; top passes every
+         clean clone, commit 8f3e401, with the top's  check (setup +7.0 ps, hold +7.6 ps);
+         slew stage                                   flat shift hold -1.48 ps (open)
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

@@ -10,30 +10,35 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R028: the west region, eight slices and the south channel](runs/r028_top_final.png)
+![Top after routing, run R030: the west region, eight slices and the south channel](runs/r030_top_final.png)
 
 The design is not signed off. The RTL is frozen at commit ce4000e.
-R028 ran `make signoff` in a clean clone and was restarted three times in
-it on fixes to the top's last stages, up to commit 0c6b49b (so it is not
-one run of one commit; the record lists which stage ran at which commit).
-The slice (`mrs_slice`) gives **SIGNOFF PASS** with the figures of R018.
-The top (`mrs`) now meets timing by sign-off (setup +3.58 ps at SS, hold
-+12.02 ps at FF), after its final stage levels the trunk taps of slices 6
-and 7, which came 17 ps early, and swaps the last paths under 2 ps to LVT.
-Its sign-off with `--record` gives SIGNOFF OPEN (28 passed): one pin is
-13.9 ps over the 320 ps slew limit at SS (listed in signoff/pending); the
-run inside `make signoff` also failed levels and record, an artefact of
-its sign-off running beside the slice's.
-Flat timing passes in both modes at SS and FF (func setup +3.58 ps, hold
-+11.04 ps), and every own check of the frozen design passes. The late
-change (section 11 of the specification) is specified, reviewed and
-patched with its testbench, whose runs pass on the patched RTL. Its ECO
-stage reaches a final database and views (R024), and neither changed level
-is signed off: sign-off's routing check finds 211 corner spacing markers
-and two open nets after the route around held wires (R027), and a route
-of the whole slice with its wires in place stopped on scan pins without
-an access point. SRAM timing and power rest on typical-only views and are
-estimates.
+R030 ran `make signoff` once in a clean clone and was not stopped. The
+clone was made at commit dc52990 and moved to commit 8f3e401, which adds
+only the top's slew stage, while the slice job ran and before any other
+job began. The slice (`mrs_slice`) gives **SIGNOFF PASS** with the
+figures of R018. The top (`mrs`) passes every check of sign-off in R030
+(setup +6.99 ps at SS, hold +7.64 ps at FF, no pin over the slew limit):
+its sign-off with `--record` on R030's databases gives **SIGNOFF PASS**
+(29 passed, lock compared). Inside `make signoff` the same sign-off
+failed only on the pending row of R028's slew pin, which had nothing
+left to excuse and is removed, and a first `--record` run stopped on an
+error of the mutant check's bench start; the record says so.
+A new slew stage buffers the long read-data wires that the repair stage's
+reroute pushed over the target (R029, R030). Flat timing passes in func
+mode (setup +8.31 ps, hold +0.69 ps) and in shift setup, and misses shift
+hold at FF by 1.48 ps at `scan_in[5]` (signoff/pending); the top's repair
+now holds its scan inputs 10 ps tighter, which has not been run. Every
+other own check of the frozen design passes. The late change (section 11
+of the specification) is specified, reviewed and patched with its
+testbench, whose runs pass on the patched RTL. Its ECO stage reaches a
+final database and views (R024), and neither changed level is signed off:
+sign-off's routing check finds 211 corner spacing markers after the route
+around held wires (R027), route rounds on a fresh check do not converge
+(R029), and a route of the whole slice with its wires in place stops on
+scan pins without an access point. The late change's jobs of R030 had not
+ended when it was recorded. SRAM timing and power rest on typical-only
+views and are estimates.
 
 ## Targets and results
 
@@ -46,61 +51,63 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (lock compared in a run with `--record`) | R028 (= R018) |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (also with `--record`, lock compared) | R030 (= R018) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | OPEN, 28 passed, open electrical (1 slew pin; `--record`, lock compared) | R028 |
-| Top setup at SS, extracted | 0 ps at least | +3.58 ps (estimate; R025: -2.86 ps) | R028 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +12.02 ps (estimate) | R028 |
-| Top slew at SS | 320 ps at most | 1 pin over, 333.9 ps (R025: none) | R028 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +3.58 ps, +11.04 ps (estimate) | R028, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +625.15 ps, +12.02 ps (estimate) | R028, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | VDD 1.932%, VSS 2.267% (estimate) | R022 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R028 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed (`--record`, lock compared; inside `make signoff` FAIL on a stale pending row) | R030 |
+| Top setup at SS, extracted | 0 ps at least | +6.99 ps (estimate; R028: +3.58 ps) | R030 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +7.64 ps (estimate; R028: +12.02 ps) | R030 |
+| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R030 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +8.31 ps, +0.69 ps (estimate) | R030, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +634.56 ps, **-1.48 ps** (estimate; R028: +12.02 ps) | R030, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R030 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R030 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
-| Top clock: slice pins at SS | | 310.8 to 317.0 ps (R025: 290.4 to 309.5 ps) | R028, final |
-| Top clock skew at its own flops, SS | | 40.1 ps (R017: 25.7 ps) | R028, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R028, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R028, `make slvt-share` |
+| Top clock: slice pins at SS | | 319.1 to 324.3 ps (R028: 310.8 to 317.0 ps) | R030, final |
+| Top clock skew at its own flops, SS | | 30.3 ps (R028: 40.1 ps) | R030, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R030, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R030, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
-| Top's own cells (estimate 12,000) | | 20,245 routed | R028 |
-| Routed cells of the stage (estimate about 204,000) | | 180,321 | R021 with R018 |
+| Top's own cells (estimate 12,000) | | 20,251 routed | R030 |
+| Routed cells of the stage (estimate about 204,000) | | 180,323 | R030, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
 | Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers (R027 route: 211 markers, 2 open nets) | R024, R027 |
 | Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate); drc shows the changed slice's markers | R025 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R028, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (R028; with the changed slice: 53,736, R025) | R028, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R030, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R025) | R030, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- The top misses sign-off in R028 on one pin over the slew limit at SS:
-  `g_half[0].u_inner_merge/_27_/A` at 333.9 ps against 320 ps, on a
-  slice's register read data wire. The repair stage buffers loads over
-  256 ps on the parasitics from before its own reroute, and this net
-  reached its slew after it. R025's top, from the same scripts up to the
-  repair, had none: the top does not rebuild to the same database from
-  run to run (20,245 against 20,227 own cells, 43 against 49 long-wire
-  loads buffered), for a reason not found (signoff/pending,
-  mrs:electrical).
-- R028 is not one clean run of one commit: it was restarted three times
-  in its clone on the top's fixes, and its top sign-off ran beside the
-  slice's, so its levels check found no slice report and its power left
-  the slices out (flow/signoff.mk now orders them). The late change's
-  stages did not run to the end in it.
+- Flat timing of R030 misses shift hold at FF by 1.48 ps, from
+  `scan_in[5]` to the first flop of a top chain (scan_in[4] next). The
+  budget of the scan inputs counts from the mean clock arrival over every
+  flat register, which lies before the top's own, and the top's repair
+  held them to 0 ps against its own reference (R028: +12.02 ps flat). The
+  repair now holds them 10 ps tighter, as it does `desc_valid`; no run has
+  used that yet (signoff/pending, flat_timing). Func hold passes flat by
+  0.69 ps only, at `desc_valid`.
+- The top does not rebuild to the same database from run to run. R030's
+  placement differs from R028's in the orientation of three flops of the
+  west half station, after `optimize_mirroring`, and every later stage
+  differs from there (R029). The slice rebuilds to the same figures.
+- The top's slew stage (R030) routes the whole top again for each round
+  of buffers: two rounds, 4 and 1 buffers, took about 35 minutes each
+  with 14 threads beside the late change's stages.
 - The final stage's timing fixes are footprint swaps on the extracted
-  wires: RVT trunk buffers to level the slice taps (R028: 9), LVT on
-  paths under 2 ps of setup slack and into slice pins under 20 ps (R028:
-  5). The slice's timing view puts the required time at a spine pin about
-  17.6 ps later than its netlist (R021), so the top's own timing is
-  optimistic there; flat timing covers it and passes (R028).
+  wires: RVT trunk buffers to level the slice taps (R028: 9, R030: 10),
+  LVT on paths under 2 ps of setup slack and into slice pins under 20 ps
+  (R028: 5, R030: none). The slice's timing view puts the required time
+  at a spine pin about 17.6 ps later than its netlist (R021), so the
+  top's own timing is optimistic there; flat func setup covers it and
+  passes (R030: +8.31 ps).
 - The late change is not signed off (R024, R025, signoff/pending). The
   ECO stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells
   added, 626 removed, 25 scan flops stitched), places new cells four
@@ -114,8 +121,12 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   against held wires made special, and two nets that lost their wires
   (R027). A route of the whole slice with every wire in place, where the
   router checks every rule, stopped on scan pins without an access point
-  (DRT-1231) in four attempts (R027). The repair round, final stage and
-  sign-off have not been run on a route stage with the patches.
+  (DRT-1231) in four attempts (R027), and again in R029. Route rounds on
+  the markers of a fresh check of the router, with the frozen slice's own
+  markers left out, do not converge: releasing the 409 nets named by 289
+  markers left 292 others against other held wires (R029). The repair
+  round, final stage and sign-off have not been run to their end on a
+  route stage with the patches.
   The setup miss comes from a 132 um detour of the new flag's output net.
   The top after the change has its own GDS with the changed slice's
   (`make mrs_eco-gds`), which passes lvs; its drc shows the changed
