@@ -1185,14 +1185,15 @@ content of its inputs changes.
              gates left without loads are removed, the new flops join scan
              chain 2 and the clock leaf of their nearest frozen neighbour,
              and the new cells are legalized with every frozen cell locked.
-   route     The changed nets are routed while every other routed net is
-             held in place as special wiring, its wire patches included.
-             Only the M1 to M3 wires that run over a new cell are released
-             and routed again.
+   route     The changed nets are routed with every frozen wire in place,
+             so the router checks every rule between old and new wires and
+             moves a frozen wire only where a new wire or cell meets it.
+             The router's windows are shifted by half a gcell.
    eco       After extraction, ``repair_design``, hold repair with the
              frozen slice's margin of 14 ps and setup repair with a margin
              of 10 ps. New and resized cells are legalized and routed as in
-             the two steps above.
+             the two steps above, with the windows shifted by a third of a
+             gcell.
    final     The frozen slice's finish script: fill, extraction, GDS and
              the clock report.
    views     Abstract and timing views, one corner a session.
@@ -1207,25 +1208,21 @@ A new cell starts at the mean of the pins that it shares a net with, and
 the legalizer keeps four free sites on each side of it. Packed without
 that padding, the new cells left more pins in the decision unit than its
 M2 and M3 tracks could reach, and the repair round's route did not
-converge there (R023). A route round that leaves markers is followed by
-one that releases the nets that the markers name and every low wire within
-1 um of each marker, and holds the rest, each in a session of its own: a
-second round in the session of the first stopped on the released nets'
-guides (DRT-0218), which a new session routes (R026). A released frozen
-net gets new guides along its own wires. At most three rounds are run.
-The held copy of a wire is read through the wire path iterator, which
-skips the wire's patches, so the patches are read from a DEF of the block
-and added. A fresh ``drt::check_drc`` of a whole database is no measure
-here: it finds 211 markers on the frozen slice, where sign-off's routing
-check finds none (R027). Sign-off's routing check on the first round of
-R026 finds no marker of the rules that the patches settle, but 211 corner
-spacing markers between rerouted and held wires, which the router does not
-check against held wires made special, and two open nets, whose wires the
-round lost (R027). A route of the whole patched slice with every wire in
-place, in which the router checks every rule, stopped on scan pins without
-an access point (DRT-1231) in four attempts, the last after every scan
-enable net was routed again (R027). Route rounds on the markers of a fresh
-check, with the frozen slice's own markers left out, do not converge
-either: a round that released the 409 nets named by 289 such markers left
-292 others, against other held wires (R029). The changed slice's routing
-is open.
+converge there (R023).
+
+The router works in windows of whole gcells and cuts every wire at their
+edges. The SE and SI pins of the scan flops are M2 bars about 1 um long,
+and a frozen wire that was cut at a window edge can end on one end of such
+a bar while the pin's access points lie at the other. A new run on the
+same grid puts its window edges in the same places, so one window holds
+the wire's end but none of the pin's access points, and the router stops
+(DRT-1231). This stopped every route of the whole patched slice with its
+wires in place (R027, R029, R032). Each route of the ECO stage therefore
+shifts the gcell grid by a fraction of a gcell for its run and puts it
+back afterwards: by half a gcell in the route step and by a third in the
+eco step, so that no window edge meets a cut of the frozen route or of the
+route step. Earlier trials routed the changed nets while every other net
+was held as special wiring. The router does not check corner spacing
+against special wiring, and sign-off's routing check found 211 corner
+spacing markers between rerouted and held wires (R027); route rounds on
+such markers did not converge (R029).

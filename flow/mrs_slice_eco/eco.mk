@@ -46,22 +46,6 @@ define mrs_slice_eco_session
 	@! grep -n '^\[ERROR' $(MRS_SLICE_ECO_BUILD)/$(2).log
 endef
 
-# route rounds STEM: up to two more route rounds, each in a session of its
-# own, while the last one left router markers (drc_markers, the last line
-# of STEM.rpt that names it)
-define mrs_slice_eco_route_rounds
-	for round in 2 3; do \
-	    markers=$$(awk '$$1 == "drc_markers" {n = $$2} END {print n}' $(MRS_SLICE_ECO_BUILD)/$(1).rpt); \
-	    if [ -z "$$markers" ]; then echo "no marker count in $(1).rpt"; exit 1; fi; \
-	    if [ "$$markers" -eq 0 ]; then break; fi; \
-	    echo "$(1): $$markers markers, route round $$round"; \
-	    $(mrs_slice_eco_orfs) run RUN_SCRIPT=$(abspath flow/mrs_slice_eco/route_round.tcl) \
-	        RUN_LOG_NAME_STEM=$(1)_round$$round ECO_ROUND_STEM=$(1); \
-	    cp $(mrs_slice_eco_log)/$(1)_round$$round.log $(MRS_SLICE_ECO_BUILD)/$(1)_round$$round.log; \
-	    if grep -n '^\[ERROR' $(MRS_SLICE_ECO_BUILD)/$(1)_round$$round.log; then exit 1; fi; \
-	done
-endef
-
 mrs_slice_eco_common = $(MRS_SLICE_CONFIG) $(MRS_SLICE_SDC) $(MRS_SLICE_COMMON) \
                        flow/mrs_slice/figures.tcl
 
@@ -110,15 +94,13 @@ mrs_slice_eco-patch: $(MRS_SLICE_ECO_BUILD)/patch.odb
 # Detailed route of the changed nets
 # --------------------------------------------------------------------------
 mrs_slice_eco_route_inputs = $(MRS_SLICE_ECO_BUILD)/patch.odb $(mrs_slice_eco_common) \
-                             flow/mrs_slice_eco/route.tcl flow/mrs_slice_eco/reroute.tcl \
-                             flow/mrs_slice_eco/route_round.tcl
+                             flow/mrs_slice_eco/route.tcl flow/mrs_slice_eco/reroute.tcl
 
 $(MRS_SLICE_ECO_BUILD)/route.hash: $(MRS_SLICE_ECO_BUILD)/patch.odb FORCE
 	$(call content_stamp,$(mrs_slice_eco_route_inputs),$(mrs_slice_eco_settings))
 
 $(MRS_SLICE_ECO_BUILD)/route.odb: $(MRS_SLICE_ECO_BUILD)/route.hash
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/route.tcl,route)
-	$(call mrs_slice_eco_route_rounds,route)
 
 .PHONY: mrs_slice_eco-route
 mrs_slice_eco-route: $(MRS_SLICE_ECO_BUILD)/route.odb
@@ -128,7 +110,7 @@ mrs_slice_eco-route: $(MRS_SLICE_ECO_BUILD)/route.odb
 # --------------------------------------------------------------------------
 mrs_slice_eco_repair_inputs = $(MRS_SLICE_ECO_BUILD)/route.odb $(mrs_slice_eco_common) \
                               flow/mrs_slice_eco/extract.tcl flow/mrs_slice_eco/eco.tcl \
-                              flow/mrs_slice_eco/reroute.tcl flow/mrs_slice_eco/route_round.tcl
+                              flow/mrs_slice_eco/reroute.tcl
 
 $(MRS_SLICE_ECO_BUILD)/eco.hash: $(MRS_SLICE_ECO_BUILD)/route.odb FORCE
 	$(call content_stamp,$(mrs_slice_eco_repair_inputs),$(mrs_slice_eco_settings))
@@ -136,7 +118,6 @@ $(MRS_SLICE_ECO_BUILD)/eco.hash: $(MRS_SLICE_ECO_BUILD)/route.odb FORCE
 $(MRS_SLICE_ECO_BUILD)/eco.odb: $(MRS_SLICE_ECO_BUILD)/eco.hash
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before)
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,eco)
-	$(call mrs_slice_eco_route_rounds,eco)
 
 .PHONY: mrs_slice_eco-eco
 mrs_slice_eco-eco: $(MRS_SLICE_ECO_BUILD)/eco.odb

@@ -78,47 +78,16 @@ global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-# A marker that the route stage left can sit where held wires leave the
-# router a single track (an M3 wire against a supply via stack). Its nets
-# are routed again here, with the low wires over the cells within 1 um of
-# it released.
-set route_cells [eco_changed_cells $before]
-set report [open $build/route_drc.rpt r]
-while {[gets $report line] >= 0} {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        lassign [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {
-            expr {round($value * $dbu)}
-        }] x1 y1 x2 y2
-        foreach inst [[ord::get_db_block] getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 &&
-                ![[$inst getMaster] isBlock]} {
-                lappend route_cells $inst
-            }
-        }
-    }
-}
-close $report
-
-# The first route round. Markers that it leaves are routed again in
-# sessions of their own (route_round.tcl, run by eco.mk), since a second
-# round in this session stopped on the guides of the nets that it released
-# (DRT-0218).
-set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 5}]
-set held [eco_hold_wires $build/eco.guide [eco_zones [lsort -unique $route_cells] $margin]]
+# The windows are shifted by a third of a gcell here, off both the frozen
+# route's edges and the route stage's.
+set wires [eco_wire_signatures]
+set windows [eco_shift_router_windows 0.33]
 detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc      $build/eco_drc.rpt \
     -verbose 1
-eco_release_wires $held $build/eco.guide
 set markers [drt::detailed_route_num_drvs]
+eco_restore_router_windows $windows
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -129,6 +98,7 @@ check_placement -verbose
 set report [open $build/eco.rpt w]
 puts $report [format "%-22s %d" cells_changed $legalized]
 puts $report [format "%-22s %d" nets_routed   [llength $changed_nets]]
+puts $report [format "%-22s %d" nets_rerouted [eco_rerouted_nets $wires]]
 puts $report [format "%-22s %d" drc_markers   $markers]
 close $report
 puts [exec cat $build/eco.rpt]
