@@ -1189,11 +1189,13 @@ content of its inputs changes.
              so the router checks every rule between old and new wires and
              moves a frozen wire only where a new wire or cell meets it.
              The router's windows are shifted by half a gcell.
-   eco       After extraction, ``repair_design``, hold repair with the
-             frozen slice's margin of 14 ps and setup repair with a margin
-             of 10 ps. New and resized cells are legalized and routed as in
-             the two steps above, with the windows shifted by a third of a
-             gcell.
+   eco       Two rounds, each an extraction followed by ``repair_design``,
+             hold repair with the frozen slice's margin of 14 ps and setup
+             repair with a margin of 10 ps. New and resized cells are
+             legalized and routed as in the two steps above, with the
+             windows shifted by a third of a gcell in the first round and by
+             a sixth in the second. The second round repairs the first
+             round's own cells on extracted wires.
    final     The frozen slice's finish script: fill, extraction, GDS and
              the clock report.
    views     Abstract and timing views, one corner a session.
@@ -1219,9 +1221,9 @@ the wire's end but none of the pin's access points, and the router stops
 (DRT-1231). This stopped every route of the whole patched slice with its
 wires in place (R027, R029, R032). Each route of the ECO stage therefore
 shifts the gcell grid by a fraction of a gcell for its run and puts it
-back afterwards: by half a gcell in the route step and by a third in the
-eco step, so that no window edge meets a cut of the frozen route or of the
-route step. Earlier trials routed the changed nets while every other net
+back afterwards: by half a gcell in the route step and by a third and a
+sixth in the two repair rounds, so that no window edge meets a cut of an
+earlier route. Earlier trials routed the changed nets while every other net
 was held as special wiring. The router does not check corner spacing
 against special wiring, and sign-off's routing check found 211 corner
 spacing markers between rerouted and held wires (R027); route rounds on

@@ -29,10 +29,11 @@ name  = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[macro]]
-name = "mrs_slice"
-lef  = "$slice_views/mrs_slice.lef"
-gds  = "$slice_gds"
-lib  = { slow = "$slice_views/mrs_slice_slow.lib", fast = "$slice_views/mrs_slice_fast.lib", typical = "$slice_views/mrs_slice_typical.lib" }
+name   = "mrs_slice"
+lef    = "$slice_views/mrs_slice.lef"
+gds    = "$slice_gds"
+lib    = { slow = "$slice_views/mrs_slice_slow.lib", fast = "$slice_views/mrs_slice_fast.lib", typical = "$slice_views/mrs_slice_typical.lib" }
+report = "build/signoff/mrs_slice_eco"   # the changed slice's own run
 
 # --------------------------------------------------------------------------
 # Modes

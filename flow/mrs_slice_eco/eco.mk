@@ -115,9 +115,17 @@ mrs_slice_eco_repair_inputs = $(MRS_SLICE_ECO_BUILD)/route.odb $(mrs_slice_eco_c
 $(MRS_SLICE_ECO_BUILD)/eco.hash: $(MRS_SLICE_ECO_BUILD)/route.odb FORCE
 	$(call content_stamp,$(mrs_slice_eco_repair_inputs),$(mrs_slice_eco_settings))
 
+# Two rounds, each an extraction and a repair with its route. The first
+# round repairs nets that the patch routed, and its own buffers and resized
+# cells are timed only by estimate until they are routed: after it, R032
+# missed setup by 84 ps and left 21 pins over the slew limit, which the
+# second round repairs on extracted wires. Each route shifts the router
+# windows by another fraction of a gcell.
 $(MRS_SLICE_ECO_BUILD)/eco.odb: $(MRS_SLICE_ECO_BUILD)/eco.hash
-	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before)
-	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,eco)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,repair_before,ECO_FROM=route ECO_STEP=repair)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,repair,ECO_FROM=route ECO_STEP=repair ECO_WINDOW_OFFSET=0.33)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before,ECO_FROM=repair ECO_STEP=eco)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,eco,ECO_FROM=repair ECO_STEP=eco ECO_WINDOW_OFFSET=0.17)
 
 .PHONY: mrs_slice_eco-eco
 mrs_slice_eco-eco: $(MRS_SLICE_ECO_BUILD)/eco.odb

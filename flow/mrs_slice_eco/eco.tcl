@@ -7,7 +7,8 @@ source $::env(PROJECT_ROOT)/flow/common/libraries.tcl
 source $::env(PROJECT_ROOT)/flow/mrs_slice_eco/reroute.tcl
 
 set build $::env(SLICE_BUILD)
-read_db $build/route.odb
+set stem  $::env(ECO_STEP)
+read_db $build/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
@@ -19,7 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # --------------------------------------------------------------------------
 # From the extraction session, so the frozen wires keep their patches
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/eco_before.spef
+    read_spef -corner $corner $build/${stem}_before.spef
 }
 
 # --------------------------------------------------------------------------
@@ -73,18 +74,16 @@ foreach net $changed_nets {
     }
 }
 puts "eco: $legalized cells new, resized or moved, [llength $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/congestion_$stem.rpt
 
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-# The windows are shifted by a third of a gcell here, off both the frozen
-# route's edges and the route stage's.
 set wires [eco_wire_signatures]
-set windows [eco_shift_router_windows 0.33]
+set windows [eco_shift_router_windows $::env(ECO_WINDOW_OFFSET)]
 detailed_route \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc      $build/eco_drc.rpt \
+    -output_drc      $build/${stem}_drc.rpt \
     -verbose 1
 set markers [drt::detailed_route_num_drvs]
 eco_restore_router_windows $windows
@@ -95,15 +94,15 @@ check_placement -verbose
 # --------------------------------------------------------------------------
 # Timing here still reads the parasitics from before the repair; the
 # finish stage extracts again.
-set report [open $build/eco.rpt w]
+set report [open $build/$stem.rpt w]
 puts $report [format "%-22s %d" cells_changed $legalized]
 puts $report [format "%-22s %d" nets_routed   [llength $changed_nets]]
 puts $report [format "%-22s %d" nets_rerouted [eco_rerouted_nets $wires]]
 puts $report [format "%-22s %d" drc_markers   $markers]
 close $report
-puts [exec cat $build/eco.rpt]
+puts [exec cat $build/$stem.rpt]
 
 # --------------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------------
-write_db $build/eco.odb
+write_db $build/$stem.odb
