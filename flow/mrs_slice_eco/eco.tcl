@@ -16,14 +16,6 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # --------------------------------------------------------------------------
-# Extracted parasitics
-# --------------------------------------------------------------------------
-# From the extraction session, so the frozen wires keep their patches
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/${stem}_before.spef
-}
-
-# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 # The same repairs and margins as the frozen slice's own round. They reach
@@ -31,6 +23,16 @@ foreach corner $::env(CORNERS) {
 # through the patch or a hold margin of the frozen slice asks for it.
 set before [eco_snapshot]
 global_route -start_incremental
+
+# The resizer estimates each net that it changes, and without a source it
+# takes wire load models, which give such a net no wire (R032: a 26.8 fF
+# scan hop timed as none after a pin swap, setup 84 ps short). It estimates
+# from the global route here, and every other net keeps the wire extracted
+# in the session before, whose patches this database still holds.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/${stem}_before.spef
+}
 repair_design
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
