@@ -27,9 +27,10 @@ global_route -start_incremental
 # The resizer estimates each net that it changes, and without a source it
 # takes wire load models, which give such a net no wire (R032: a 26.8 fF
 # scan hop timed as none after a pin swap, setup 84 ps short). It estimates
-# from the global route here, and every other net keeps the wire extracted
-# in the session before, whose patches this database still holds.
-estimate_parasitics -global_routing
+# from placement here, since the frozen nets' global routes do not reach
+# every pin (RSZ-0074), and every other net keeps the wire extracted in the
+# session before, whose patches this database still holds.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/${stem}_before.spef
 }
