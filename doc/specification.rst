@@ -91,6 +91,12 @@ only for them.
    R030  both levels by one ``make signoff`` in a     slice signed off; top passes every
          clean clone, commit 8f3e401, with the top's  check (setup +7.0 ps, hold +7.6 ps);
          slew stage                                   flat shift hold -1.48 ps (open)
+   R031  both levels by one ``make signoff`` in a     both levels signed off (top setup
+         clean clone, commit 258cedb, scan inputs     +5.6 ps, hold +11.8 ps); flat timing
+         repaired 10 ps tighter at the top            passes in both modes
+   R032  late change routed with every frozen wire    route and sign-off's routing and drc
+         in place and shifted router windows; two     clean; setup and slew open
+         repair rounds
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

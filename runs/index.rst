@@ -47,6 +47,7 @@ clock tree uses ideal clocks, so it is an estimate.
    R028  both         sign-off       +3.6      0         +12.0     0         0      2,849.8     ``make signoff`` restarted, 0c6b49b; 1 slew pin
    R029  both         slew, route    \-        \-        \-        \-        292    \-          top slew stage trial; ECO rounds on a fresh check
    R030  both         sign-off       +7.0      0         +7.6      0         0      2,849.8     ``make signoff`` once, 8f3e401; flat shift hold -1.5
+   R031  both         sign-off       +5.6      0         +11.8     0         0      2,849.8     ``make signoff`` once, 258cedb; flat passes
    ====  ===========  =============  ========  ========  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

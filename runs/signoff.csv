@@ -2,19 +2,19 @@ name,figure,value
 mrs,bench_cycles,22446
 mrs,bench_ref_latency_cycles,18
 mrs,bench_throughput_pct,100
-mrs,cell_area_um2,3181.66
+mrs,cell_area_um2,3182.04
 mrs,core_area_um2,146285
 mrs,die_area_um2,147526
 mrs,excepted_endpoints,353
 mrs,exceptions,16
-mrs,hold_slack_ns,0.007643
+mrs,hold_slack_ns,0.011818
 mrs,max_delays_ns,0.8333
 mrs,period_ns,0.8333
-mrs,power_mw,463.353
-mrs,setup_slack_ns,0.00699
+mrs,power_mw,463.362
+mrs,setup_slack_ns,0.005609
 mrs,synth_cells,12185
 mrs,timed_endpoints,18850
-mrs,wire_length_um,416066
+mrs,wire_length_um,416142
 mrs_slice,bench_cycles,22446
 mrs_slice,bench_ref_latency_cycles,18
 mrs_slice,bench_throughput_pct,100

@@ -10,35 +10,28 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R030: the west region, eight slices and the south channel](runs/r030_top_final.png)
+![Top after routing, run R031: the west region, eight slices and the south channel](runs/r031_top_final.png)
 
-The design is not signed off. The RTL is frozen at commit ce4000e.
-R030 ran `make signoff` once in a clean clone and was not stopped. The
-clone was made at commit dc52990 and moved to commit 8f3e401, which adds
-only the top's slew stage, while the slice job ran and before any other
-job began. The slice (`mrs_slice`) gives **SIGNOFF PASS** with the
-figures of R018. The top (`mrs`) passes every check of sign-off in R030
-(setup +6.99 ps at SS, hold +7.64 ps at FF, no pin over the slew limit):
-its sign-off with `--record` on R030's databases gives **SIGNOFF PASS**
-(29 passed, lock compared). Inside `make signoff` the same sign-off
-failed only on the pending row of R028's slew pin, which had nothing
-left to excuse and is removed, and a first `--record` run stopped on an
-error of the mutant check's bench start; the record says so.
-A new slew stage buffers the long read-data wires that the repair stage's
-reroute pushed over the target (R029, R030). Flat timing passes in func
-mode (setup +8.31 ps, hold +0.69 ps) and in shift setup, and misses shift
-hold at FF by 1.48 ps at `scan_in[5]` (signoff/pending); the top's repair
-now holds its scan inputs 10 ps tighter, which has not been run. Every
-other own check of the frozen design passes. The late change (section 11
-of the specification) is specified, reviewed and patched with its
-testbench, whose runs pass on the patched RTL. Its ECO stage reaches a
-final database and views (R024), and neither changed level is signed off:
-sign-off's routing check finds 211 corner spacing markers after the route
-around held wires (R027), route rounds on a fresh check do not converge
-(R029), and a route of the whole slice with its wires in place stops on
-scan pins without an access point. The late change's jobs of R030 had not
-ended when it was recorded. SRAM timing and power rest on typical-only
-views and are estimates.
+The design is not signed off, because the late change is not. The frozen
+design is. Its RTL is frozen at commit ce4000e, and R031 ran `make signoff` once in a clean clone of commit 258cedb. The
+slice (`mrs_slice`) and the top (`mrs`) both give **SIGNOFF PASS** there
+(top setup +5.61 ps at SS, hold +11.82 ps at FF), and again with
+`--record` from the repository, where the lock is compared. Every own
+check of the frozen design passes in that run, flat timing in both modes
+at SS and FF included (func setup +9.14 ps, func hold +5.94 ps, shift
+hold +11.82 ps). The run's late-change job was stopped by hand, because
+its route stage at that commit does not converge.
+
+The late change (section 11 of the specification) is not signed off. It
+is specified, reviewed and patched with its testbench, whose runs pass on
+the patched RTL. Its route now keeps every frozen wire in place and
+shifts the router's windows by a fraction of a gcell, which ends the
+router's stops on scan pins (DRT-1231): the changed slice routes with no
+marker, and sign-off's routing and drc checks pass on it (R032). It
+still misses setup and the slew limit after its repair rounds (R032,
+signoff/pending). The top after the change and flat timing with eight
+changed slices have not been run on it, and release 1.0 has not been
+run. SRAM timing and power rest on typical-only views and are estimates.
 
 ## Targets and results
 
@@ -51,63 +44,58 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (also with `--record`, lock compared) | R030 (= R018) |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (also with `--record`, lock compared) | R031 (= R018) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed (`--record`, lock compared; inside `make signoff` FAIL on a stale pending row) | R030 |
-| Top setup at SS, extracted | 0 ps at least | +6.99 ps (estimate; R028: +3.58 ps) | R030 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +7.64 ps (estimate; R028: +12.02 ps) | R030 |
-| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R030 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +8.31 ps, +0.69 ps (estimate) | R030, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +634.56 ps, **-1.48 ps** (estimate; R028: +12.02 ps) | R030, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R030 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R030 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed (inside `make signoff`, and with `--record`, lock compared) | R031 |
+| Top setup at SS, extracted | 0 ps at least | +5.61 ps (estimate; R030: +6.99 ps) | R031 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +11.82 ps (estimate; R030: +7.64 ps) | R031 |
+| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R031 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +9.14 ps, +5.94 ps (estimate) | R031, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +622.78 ps, +11.82 ps (estimate; R030: -1.48 ps) | R031, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R031 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R031 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
-| Top clock: slice pins at SS | | 319.1 to 324.3 ps (R028: 310.8 to 317.0 ps) | R030, final |
-| Top clock skew at its own flops, SS | | 30.3 ps (R028: 40.1 ps) | R030, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R030, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.49% top, 16.01% flat | R030, `make slvt-share` |
+| Top clock: slice pins at SS | | 318.1 to 331.1 ps (R030: 319.1 to 324.3 ps) | R031, final |
+| Top clock skew at its own flops, SS | | 37.3 ps (R030: 30.3 ps) | R031, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R031, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.48% top, 16.01% flat | R031, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
-| Top's own cells (estimate 12,000) | | 20,251 routed | R030 |
-| Routed cells of the stage (estimate about 204,000) | | 180,323 | R030, `make slvt-share` |
+| Top's own cells (estimate 12,000) | | 20,259 routed | R031 |
+| Routed cells of the stage (estimate about 204,000) | | 180,331 | R031, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
 | Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers (R027 route: 211 markers, 2 open nets) | R024, R027 |
 | Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate); drc shows the changed slice's markers | R025 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R030, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R025) | R030, `make scan-shift-top` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R031, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R025) | R031, `make scan-shift-top` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Flat timing of R030 misses shift hold at FF by 1.48 ps, from
-  `scan_in[5]` to the first flop of a top chain (scan_in[4] next). The
-  budget of the scan inputs counts from the mean clock arrival over every
-  flat register, which lies before the top's own, and the top's repair
-  held them to 0 ps against its own reference (R028: +12.02 ps flat). The
-  repair now holds them 10 ps tighter, as it does `desc_valid`; no run has
-  used that yet (signoff/pending, flat_timing). Func hold passes flat by
-  0.69 ps only, at `desc_valid`.
+- Flat func hold passes by 5.94 ps only (R031, from `copy_ready[9]` into
+  slice 2's FIFO), and only the flat run sees it.
 - The top does not rebuild to the same database from run to run. R030's
   placement differs from R028's in the orientation of three flops of the
-  west half station, after `optimize_mirroring`, and every later stage
-  differs from there (R029). The slice rebuilds to the same figures.
-- The top's slew stage (R030) routes the whole top again for each round
-  of buffers: two rounds, 4 and 1 buffers, took about 35 minutes each
-  with 14 threads beside the late change's stages.
+  west half station, after `optimize_mirroring`, and R031's differs from
+  R030's; every later stage differs from there (R029, R031). The cause
+  has not been traced. The slice rebuilds to the same views.
+- The top's slew stage routes the whole top again for each round of
+  buffers: two rounds (R030: 4 and 1 buffers, R031: 2 and 1) took about
+  35 minutes each with 14 threads beside other runs.
 - The final stage's timing fixes are footprint swaps on the extracted
-  wires: RVT trunk buffers to level the slice taps (R028: 9, R030: 10),
+  wires: RVT trunk buffers to level the slice taps (R030: 10, R031: 8),
   LVT on paths under 2 ps of setup slack and into slice pins under 20 ps
-  (R028: 5, R030: none). The slice's timing view puts the required time
+  (R030: none, R031: 10). The slice's timing view puts the required time
   at a spine pin about 17.6 ps later than its netlist (R021), so the
   top's own timing is optimistic there; flat func setup covers it and
-  passes (R030: +8.31 ps).
+  passes (R031: +9.14 ps).
 - The late change is not signed off (R024, R025, signoff/pending). The
   ECO stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells
   added, 626 removed, 25 scan flops stitched), places new cells four
