@@ -3,9 +3,9 @@
 .. make signoff from a clean clone with the scan input hold repair
 .. ==========================================================================
 
-================================================================
+=================================================================
 R031: ``make signoff`` from a clean clone, scan input hold repair
-================================================================
+=================================================================
 
 1. Run
 ======

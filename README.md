@@ -67,8 +67,8 @@ the SRAMs' typical-only views is an estimate.
 | Top's own cells (estimate 12,000) | | 20,259 routed | R031 |
 | Routed cells of the stage (estimate about 204,000) | | 180,331 | R031, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
-| Slice after the late change: sign-off | SIGNOFF PASS | FAIL, 25 passed; setup -10.9 ps, hold -15.4 ps, 21 slew pins, 559 routing markers (R027 route: 211 markers, 2 open nets) | R024, R027 |
-| Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate); drc shows the changed slice's markers | R025 |
+| Slice after the late change: sign-off | SIGNOFF PASS | OPEN; routing and drc pass, setup -48.7 ps at SS, 14 pins over the slew limit, hold +14.0 ps | R032 |
+| Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate), on R025's slices; not run on R032's | R025 |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
@@ -96,33 +96,24 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   at a spine pin about 17.6 ps later than its netlist (R021), so the
   top's own timing is optimistic there; flat func setup covers it and
   passes (R031: +9.14 ps).
-- The late change is not signed off (R024, R025, signoff/pending). The
-  ECO stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells
-  added, 626 removed, 25 scan flops stitched), places new cells four
-  sites apart and routes the changed nets with every other wire held as
-  special wiring. The changed slice keeps its outline, pins and placement
-  goal, and passes bench, equivalence, gate simulation, mutants and IR,
-  but misses setup (-10.9 ps), hold (-15.4 ps) and slew (21 pins), and
-  sign-off finds 559 routing markers. With the held wires' patches held
-  too (R026), sign-off's routing check still finds 211 corner spacing
-  markers between rerouted and held wires, which the router does not check
-  against held wires made special, and two nets that lost their wires
-  (R027). A route of the whole slice with every wire in place, where the
-  router checks every rule, stopped on scan pins without an access point
-  (DRT-1231) in four attempts (R027), and again in R029. Route rounds on
-  the markers of a fresh check of the router, with the frozen slice's own
-  markers left out, do not converge: releasing the 409 nets named by 289
-  markers left 292 others against other held wires (R029). The repair
-  round, final stage and sign-off have not been run to their end on a
-  route stage with the patches.
-  The setup miss comes from a 132 um detour of the new flag's output net.
-  The top after the change has its own GDS with the changed slice's
-  (`make mrs_eco-gds`), which passes lvs; its drc shows the changed
-  slice's markers. Flat timing with eight changed slices fails in func
-  mode (setup -3.16 ps, hold -11.99 ps, the changed slice's own paths),
-  the scan shift simulations with the changed slice pass, and release
-  1.0 has not been run. Its RTL, model and testbench patches are in eco/
-  and pass the bench, coverage and mutants in CI.
+- The late change is not signed off (R032, signoff/pending). The ECO
+  stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells added,
+  626 removed, 25 scan flops stitched), places new cells four sites apart,
+  routes with every frozen wire in place and the router's windows shifted
+  by a fraction of a gcell, and runs two rounds of extraction and repair.
+  The changed slice keeps its outline, pins and placement goal, routes
+  with no marker, and passes routing, drc, lvs, bench, equivalence, gate
+  simulation, mutants and IR. It misses setup by 48.7 ps at SS (the new
+  class 0 flag into `current_pending[1]`) and has 14 pins over the slew
+  limit, on a frozen inverter that the patch loads with eleven pins and on
+  one new OR4x1. The repair rounds time the nets they change by estimate,
+  and their `repair_design` finds 2 of those 14 pins on the extracted
+  database and changes nothing. A direct resize or buffer of the drivers
+  that the extracted report names is the next fix; it has not been run.
+  The top after the change, flat timing with eight changed slices and
+  release 1.0 have not been run on R032's slice. Its RTL, model and
+  testbench patches are in eco/ and pass the bench, coverage and mutants
+  in CI.
 - The trunk reached slices 6 and 7 17 ps before the other slices at SS
   on R025's extracted wires, for a reason in the wire not traced further
   (R027); the final stage levels the taps after the fact.
