@@ -7,6 +7,11 @@
 R032: late change route with shifted router windows
 ===================================================
 
+The trials below ran on R030's patch database. The flow's late-change
+stages then ran by make in a clone whose late-change scripts are those of
+commit 2191ab0, on R030's frozen slice (its timing views are byte for
+byte R031's), with 7 threads, beside R031 on the same machine.
+
 1. Route of the whole slice stops on a scan pin
 ===============================================
 
