@@ -1195,13 +1195,15 @@ content of its inputs changes.
              so the router checks every rule between old and new wires and
              moves a frozen wire only where a new wire or cell meets it.
              The router's windows are shifted by half a gcell.
-   eco       Two rounds, each an extraction followed by ``repair_design``,
-             hold repair with the frozen slice's margin of 14 ps and setup
-             repair with a margin of 10 ps. New and resized cells are
-             legalized and routed as in the two steps above, with the
-             windows shifted by a third of a gcell in the first round and by
-             a sixth in the second. The second round repairs the first
-             round's own cells on extracted wires.
+   eco       Three rounds, each an extraction followed by a repair and a
+             route of the changed nets. The first two run
+             ``repair_design``, hold repair with the frozen slice's margin
+             of 14 ps and setup repair with a margin of 10 ps, and the
+             second repairs the first one's own cells on extracted wires.
+             The third sizes cells on the extracted wires alone (below).
+             New and resized cells are legalized and routed as in the two
+             steps above, with the windows shifted by a third, a sixth and
+             a quarter of a gcell.
    final     The frozen slice's finish script: fill, extraction, GDS and
              the clock report.
    views     Abstract and timing views, one corner a session.
@@ -1227,10 +1229,24 @@ the wire's end but none of the pin's access points, and the router stops
 (DRT-1231). This stopped every route of the whole patched slice with its
 wires in place (R027, R029, R032). Each route of the ECO stage therefore
 shifts the gcell grid by a fraction of a gcell for its run and puts it
-back afterwards: by half a gcell in the route step and by a third and a
-sixth in the two repair rounds, so that no window edge meets a cut of an
-earlier route. Earlier trials routed the changed nets while every other net
+back afterwards: by half a gcell in the route step and by a third, a
+sixth and a quarter in the three rounds that follow, so that no window
+edge meets a cut of an earlier route. Earlier trials routed the changed nets while every other net
 was held as special wiring. The router does not check corner spacing
 against special wiring, and sign-off's routing check found 211 corner
 spacing markers between rerouted and held wires (R027); route rounds on
 such markers did not converge (R029).
+
+The resizer estimates again every net of a cell that it changes, and its
+estimates of the patch's nets read better than extraction. After two
+repair rounds the slice still missed setup by 48.7 ps and had 14 pins over
+the slew limit, and neither round reported them (R032). The third round
+therefore changes masters only, within a footprint family, so that every
+net keeps its extracted wire while the round times it. A driver with a
+load over 304 ps takes the next stronger drive, for up to three passes.
+Each following step tries every stronger drive and every faster flavour
+of each cell on the worst path at SS, and keeps the one that gives the
+best worst slack, until setup reaches 15 ps. A candidate is refused where
+it takes hold at FF below 14 ps, or below its value before the step where
+that is lower. A change of flavour alone keeps the footprint and the pins,
+so such a cell stays in place and its nets keep their wires (R033).

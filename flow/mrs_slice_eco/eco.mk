@@ -110,22 +110,25 @@ mrs_slice_eco-route: $(MRS_SLICE_ECO_BUILD)/route.odb
 # --------------------------------------------------------------------------
 mrs_slice_eco_repair_inputs = $(MRS_SLICE_ECO_BUILD)/route.odb $(mrs_slice_eco_common) \
                               flow/mrs_slice_eco/extract.tcl flow/mrs_slice_eco/eco.tcl \
-                              flow/mrs_slice_eco/reroute.tcl
+                              flow/mrs_slice_eco/size.tcl flow/mrs_slice_eco/reroute.tcl
 
 $(MRS_SLICE_ECO_BUILD)/eco.hash: $(MRS_SLICE_ECO_BUILD)/route.odb FORCE
 	$(call content_stamp,$(mrs_slice_eco_repair_inputs),$(mrs_slice_eco_settings))
 
-# Two rounds, each an extraction and a repair with its route. The first
+# Three rounds, each an extraction and a repair with its route. The first
 # round repairs nets that the patch routed, and its own buffers and resized
 # cells are timed only by estimate until they are routed: after it, R032
-# missed setup by 84 ps and left 21 pins over the slew limit, which the
-# second round repairs on extracted wires. Each route shifts the router
-# windows by another fraction of a gcell.
+# missed setup by 84 ps and left 21 pins over the slew limit. The second
+# round repairs the same way on extracted wires, and left 48.7 ps and 14
+# pins (R032). The third sizes cells on the extracted wires alone. Each
+# route shifts the router windows by another fraction of a gcell.
 $(MRS_SLICE_ECO_BUILD)/eco.odb: $(MRS_SLICE_ECO_BUILD)/eco.hash
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,repair_before,ECO_FROM=route ECO_STEP=repair)
 	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,repair,ECO_FROM=route ECO_STEP=repair ECO_WINDOW_OFFSET=0.33)
-	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before,ECO_FROM=repair ECO_STEP=eco)
-	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,eco,ECO_FROM=repair ECO_STEP=eco ECO_WINDOW_OFFSET=0.17)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,resize_before,ECO_FROM=repair ECO_STEP=resize)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/eco.tcl,resize,ECO_FROM=repair ECO_STEP=resize ECO_WINDOW_OFFSET=0.17)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/extract.tcl,eco_before,ECO_FROM=resize ECO_STEP=eco)
+	$(call mrs_slice_eco_session,flow/mrs_slice_eco/size.tcl,eco,ECO_FROM=resize ECO_STEP=eco ECO_WINDOW_OFFSET=0.25)
 
 .PHONY: mrs_slice_eco-eco
 mrs_slice_eco-eco: $(MRS_SLICE_ECO_BUILD)/eco.odb
