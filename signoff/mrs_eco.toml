@@ -33,7 +33,7 @@ name   = "mrs_slice"
 lef    = "$slice_views/mrs_slice.lef"
 gds    = "$slice_gds"
 lib    = { slow = "$slice_views/mrs_slice_slow.lib", fast = "$slice_views/mrs_slice_fast.lib", typical = "$slice_views/mrs_slice_typical.lib" }
-report = "build/signoff/mrs_slice_eco"   # the changed slice's own run
+report = "build/signoff/mrs_slice_eco/report.json"   # the changed slice's own run
 
 # --------------------------------------------------------------------------
 # Modes
