@@ -97,6 +97,8 @@ only for them.
    R032  late change routed with every frozen wire    route and sign-off's routing and drc
          in place and shifted router windows; two     clean; setup and slew open
          repair rounds
+   R033  R032's late change with a third round that   changed slice and top after the
+         sizes cells on extracted wires               change signed off; flat timing passes
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

@@ -12,26 +12,26 @@ reached over an asynchronous register port.
 
 ![Top after routing, run R031: the west region, eight slices and the south channel](runs/r031_top_final.png)
 
-The design is not signed off, because the late change is not. The frozen
-design is. Its RTL is frozen at commit ce4000e, and R031 ran `make signoff` once in a clean clone of commit 258cedb. The
-slice (`mrs_slice`) and the top (`mrs`) both give **SIGNOFF PASS** there
-(top setup +5.61 ps at SS, hold +11.82 ps at FF), and again with
-`--record` from the repository, where the lock is compared. Every own
+Every level passes sign-off, the late change included, but no single
+`make signoff` run has yet signed off all four levels on one commit, and
+release 1.0 has not been run. The frozen design's RTL is frozen at commit
+ce4000e, and R031 ran `make signoff` once in a clean clone of commit
+258cedb. The slice (`mrs_slice`) and the top (`mrs`) both give **SIGNOFF
+PASS** there (top setup +5.61 ps at SS, hold +11.82 ps at FF), and again
+with `--record` from the repository, where the lock is compared. Every own
 check of the frozen design passes in that run, flat timing in both modes
-at SS and FF included (func setup +9.14 ps, func hold +5.94 ps, shift
-hold +11.82 ps). The run's late-change job was stopped by hand, because
-its route stage at that commit does not converge.
+at SS and FF included.
 
-The late change (section 11 of the specification) is not signed off. It
-is specified, reviewed and patched with its testbench, whose runs pass on
-the patched RTL. Its route now keeps every frozen wire in place and
-shifts the router's windows by a fraction of a gcell, which ends the
-router's stops on scan pins (DRT-1231): the changed slice routes with no
-marker, and sign-off's routing and drc checks pass on it (R032). It
-still misses setup and the slew limit after its repair rounds (R032,
-signoff/pending). The top after the change and flat timing with eight
-changed slices have not been run on it, and release 1.0 has not been
-run. SRAM timing and power rest on typical-only views and are estimates.
+The late change (section 11 of the specification) is an ECO on R030's
+frozen slice, whose DEF and timing views are byte for byte R031's. In R033
+the changed slice (`mrs_slice_eco`) and the top after the change
+(`mrs_eco`, R031's top with the changed slice's views and GDS) both give
+**SIGNOFF PASS** with `--record` from the repository. Flat timing with
+eight changed slices passes in both modes (func setup +9.14 ps, hold
++5.27 ps), as do the scan shift simulations and the SLVT share. The first
+two of its three ECO rounds are R032's databases, made by an earlier form
+of the recipe (runs/r033_slice_eco_sizing.rst). SRAM timing and power rest
+on typical-only views and are estimates.
 
 ## Targets and results
 
@@ -67,13 +67,19 @@ the SRAMs' typical-only views is an estimate.
 | Top's own cells (estimate 12,000) | | 20,259 routed | R031 |
 | Routed cells of the stage (estimate about 204,000) | | 180,331 | R031, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
-| Slice after the late change: sign-off | SIGNOFF PASS | OPEN; routing and drc pass, setup -48.7 ps at SS, 14 pins over the slew limit, hold +14.0 ps | R032 |
-| Top after the late change: setup, hold | 0 ps at least | -2.86 ps, +13.0 ps (estimate), on R025's slices; not run on R032's | R025 |
+| Slice after the late change: sign-off | SIGNOFF PASS | PASS, 29 passed (with `--record`, lock compared) | R033 |
+| Slice after the late change: setup at SS, hold at FF | 0 ps at least | +9.1 ps, +12.35 ps (estimate); R032: -48.7 ps, 14 slew pins | R033 |
+| Frozen instances kept by the late change | 95% at least | 96.81% (1,026 cells added, 626 removed, 28 frozen resized, 12 moved) | R033 |
+| Top after the late change: sign-off | SIGNOFF PASS | PASS, 29 passed (with `--record`, lock compared) | R033 |
+| Top after the late change: setup at SS, hold at FF | 0 ps at least | +5.61 ps, +11.82 ps (estimate) | R033 |
+| Flat with eight changed slices, func setup SS, hold FF | 0 ps at least | +9.14 ps, +5.27 ps (estimate) | R033, `make flat-timing-eco` |
+| Flat with eight changed slices, shift setup SS, hold FF | 0 ps at least | +622.78 ps, +11.82 ps (estimate) | R033, `make flat-timing-eco` |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
 | Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R031, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R025) | R031, `make scan-shift-top` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R033) | R031, `make scan-shift-top` |
+| Scan chains of the changed slice | shift through every chain | 8 of 8 pass, 6,327 flops | R033, `make scan-shift` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
@@ -96,24 +102,18 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   at a spine pin about 17.6 ps later than its netlist (R021), so the
   top's own timing is optimistic there; flat func setup covers it and
   passes (R031: +9.14 ps).
-- The late change is not signed off (R032, signoff/pending). The ECO
-  stage (flow/mrs_slice_eco/) patches the frozen slice (969 cells added,
-  626 removed, 25 scan flops stitched), places new cells four sites apart,
-  routes with every frozen wire in place and the router's windows shifted
-  by a fraction of a gcell, and runs two rounds of extraction and repair.
-  The changed slice keeps its outline, pins and placement goal, routes
-  with no marker, and passes routing, drc, lvs, bench, equivalence, gate
-  simulation, mutants and IR. It misses setup by 48.7 ps at SS (the new
-  class 0 flag into `current_pending[1]`) and has 14 pins over the slew
-  limit, on a frozen inverter that the patch loads with eleven pins and on
-  one new OR4x1. The repair rounds time the nets they change by estimate,
-  and their `repair_design` finds 2 of those 14 pins on the extracted
-  database and changes nothing. A direct resize or buffer of the drivers
-  that the extracted report names is the next fix; it has not been run.
-  The top after the change, flat timing with eight changed slices and
-  release 1.0 have not been run on R032's slice. Its RTL, model and
-  testbench patches are in eco/ and pass the bench, coverage and mutants
-  in CI.
+- The late change's ECO stage (flow/mrs_slice_eco/) patches the frozen
+  slice (969 cells added, 626 removed, 25 scan flops stitched), places new
+  cells four sites apart, routes with every frozen wire in place and the
+  router's windows shifted by a fraction of a gcell, and closes in three
+  rounds of extraction and repair. The resizer's own rounds time the nets
+  they change by estimate and left 48.7 ps of setup and 14 slew pins
+  (R032). The third round sizes cells on the extracted wires alone (8
+  cells, R033). In R033 the first two rounds are R032's databases. The
+  three rounds together have not run in one make from a clean checkout.
+- Every detailed route of the ECO stage passes over the whole slice, so
+  each round takes 23 to 43 minutes with 7 threads however few nets it
+  changes.
 - The trunk reached slices 6 and 7 17 ps before the other slices at SS
   on R025's extracted wires, for a reason in the wire not traced further
   (R027); the final stage levels the taps after the fact.
