@@ -86,7 +86,8 @@ Run records and the table of runs are in [runs/](runs/index.rst).
 ## Open items and known weaknesses
 
 - Flat func hold passes by 5.94 ps only (R031, from `copy_ready[9]` into
-  slice 2's FIFO), and only the flat run sees it.
+  slice 2's FIFO), and by 5.27 ps on the same path with eight changed
+  slices (R033). Only the flat run sees it.
 - The top does not rebuild to the same database from run to run. R030's
   placement differs from R028's in the orientation of three flops of the
   west half station, after `optimize_mirroring`, and R031's differs from
