@@ -23,8 +23,9 @@ Replication Stage: Slice Budgets*.
 ========
 
 ``make views`` builds the hand-off set in ``build/handoff`` from the final
-databases of both levels, one folder a level (``mrs`` and ``mrs_slice``),
-each file named after its design. ``make handoff-files`` makes the same
+databases, one folder a level (``mrs``, ``mrs_slice`` and
+``mrs_slice_eco``, the slice after the late change), each file named after
+its design. ``make handoff-files`` makes the same
 set from the databases as they stand, without bringing the flow up to
 date. The files and their use are listed below.
 
@@ -57,6 +58,10 @@ date. The files and their use are listed below.
    * - ``mrs_slice/*``
      - The same set for the slice, whose timing views and abstract are
        those the top is built on. The top's GDS already holds its layout.
+   * - ``mrs_slice_eco/*``
+     - The same set for the slice after the late change. It keeps the
+       frozen slice's outline, pins and pin order, and goes in all eight
+       places of the top's database unchanged.
    * - ``MANIFEST.csv``
      - Size and SHA-256 of every file, with the run id (``RUN_ID``) and
        the commit that made the set, marked ``-dirty`` when the checkout
@@ -277,20 +282,21 @@ In R011 six of the nine chains inverted between ``scan_in`` and
 ``scan_out``. The polarity follows from the placement, so the test program
 must take each chain's polarity from the hand-off netlist.
 
-9. Not delivered yet
-====================
+9. Status
+=========
 
-The hand-off set has so far been made only by ``make handoff-files``, on
-the R009 slice and the R014 top, whose sign-off failed, so that set serves
-trial integration only. The following are not delivered yet:
+The slice and the top pass sign-off in R031, one ``make signoff`` in a
+clean checkout, and flat timing, IR, the SLVT share, scan shift and the
+floorplan checks pass in the same run. The slice after the late change and
+the top with eight such slices pass sign-off in R033, as do flat timing
+and scan shift with them. Two items of the hand-off are still open:
 
-1. A top that passes sign-off. R014 missed setup by 9.7 ps at SS and the
-   slew limit on one pin, and its netlist joins ``u_slice_7/scan_out[i]``
-   to the output buffer of port ``scan_out[i]``. The placement script now
-   keeps the port on its net, and the top must be run again.
-2. A slice that passes sign-off. Its port skew is 0.4 ps over its limit
-   (R009).
-3. Flat timing, power, IR, SLVT share, scan shift and the floorplan check
-   on the final top.
-4. The late change of *Multicast Replication Stage: Specification*,
-   section 11, and the views of the changed slice.
+1. The hand-off set has been made only on earlier databases (R025, whose
+   top missed setup), so a set from signed-off databases still has to be
+   made by ``make views``.
+2. The top's views in ``mrs/`` are written with the frozen slice's views.
+   The changed slice's slow view differs from the frozen one's by up to
+   19.3 ps (``scan_out``) and 14.5 ps on the copy ports, and the top with
+   the changed views passes sign-off (R033), but no timing view of the
+   top after the change is written. Its layout with the changed slices is
+   merged by ``make mrs_eco-gds`` in ``build/mrs_eco``.
