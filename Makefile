@@ -46,7 +46,7 @@ include eco/eco.mk
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-# The slice, the slice after the late change and the top from their final
+# The slice and the top, each also after the late change, from their final
 # databases: GDS, abstract and timing views, netlists, parasitics and the
 # mode constraints, with a manifest naming RUN_ID and the commit. The set
 # is made in a make of its own (flow/handoff.mk), in which the databases
@@ -55,7 +55,7 @@ include eco/eco.mk
 
 .PHONY: handoff-files
 
-views: mrs_slice-views mrs-final mrs_slice_eco-views
+views: mrs_slice-views mrs-final mrs_slice_eco-views mrs_eco-gds
 	+$(MAKE) --no-print-directory -f flow/handoff.mk handoff-files
 
 handoff-files:

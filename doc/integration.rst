@@ -23,9 +23,9 @@ Replication Stage: Slice Budgets*.
 ========
 
 ``make views`` builds the hand-off set in ``build/handoff`` from the final
-databases, one folder a level (``mrs``, ``mrs_slice`` and
-``mrs_slice_eco``, the slice after the late change), each file named after
-its design. ``make handoff-files`` makes the same
+databases, one folder a level, each file named after its design:
+``mrs`` and ``mrs_slice``, and ``mrs_eco`` and ``mrs_slice_eco`` for the
+top and the slice after the late change. ``make handoff-files`` makes the same
 set from the databases as they stand, without bringing the flow up to
 date. The files and their use are listed below.
 
@@ -62,6 +62,11 @@ date. The files and their use are listed below.
      - The same set for the slice after the late change. It keeps the
        frozen slice's outline, pins and pin order, and goes in all eight
        places of the top's database unchanged.
+   * - ``mrs_eco/*``
+     - The same set for the top after the late change. Its database,
+       netlist, parasitics and DEF are the top's own, its GDS holds the
+       changed slices, and its timing views are written with the changed
+       slice's views.
    * - ``MANIFEST.csv``
      - Size and SHA-256 of every file, with the run id (``RUN_ID``) and
        the commit that made the set, marked ``-dirty`` when the checkout
@@ -289,14 +294,11 @@ The slice and the top pass sign-off in R031, one ``make signoff`` in a
 clean checkout, and flat timing, IR, the SLVT share, scan shift and the
 floorplan checks pass in the same run. The slice after the late change and
 the top with eight such slices pass sign-off in R033, as do flat timing
-and scan shift with them. Two items of the hand-off are still open:
+and scan shift with them.
 
-1. The hand-off set has been made only on earlier databases (R025, whose
-   top missed setup), so a set from signed-off databases still has to be
-   made by ``make views``.
-2. The top's views in ``mrs/`` are written with the frozen slice's views.
-   The changed slice's slow view differs from the frozen one's by up to
-   19.3 ps (``scan_out``) and 14.5 ps on the copy ports, and the top with
-   the changed views passes sign-off (R033), but no timing view of the
-   top after the change is written. Its layout with the changed slices is
-   merged by ``make mrs_eco-gds`` in ``build/mrs_eco``.
+The hand-off set has been made only on earlier databases (R025, whose top
+missed setup) and as a trial on those of R031 and R033, so a set from one
+signed-off run still has to be made by ``make views``. The changed
+slice's slow view differs from the frozen one's by up to 19.3 ps
+(``scan_out``) and 14.5 ps on the copy ports, so a chip that takes the
+late change must use the views in ``mrs_eco``.

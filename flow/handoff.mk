@@ -27,9 +27,9 @@ HANDOFF_CORNERS  = slow typical fast
 RUN_ID          ?= unrecorded
 
 # Each level names its design, the folder of its final databases and the
-# folder of its abstract and timing views. The slice after the late change
-# is handed off beside the frozen one.
-HANDOFF_LEVELS ?= mrs_slice mrs mrs_slice_eco
+# folder of its abstract and timing views. The slice and the top after the
+# late change are handed off beside the frozen ones.
+HANDOFF_LEVELS ?= mrs_slice mrs mrs_slice_eco mrs_eco
 
 mrs_slice_handoff_design = mrs_slice
 mrs_slice_handoff_build  = build/mrs_slice
@@ -43,6 +43,10 @@ mrs_handoff_design = mrs
 mrs_handoff_build  = build/mrs
 mrs_handoff_views  = $(MRS_VIEWS)
 
+mrs_eco_handoff_design = mrs
+mrs_eco_handoff_build  = build/mrs_eco
+mrs_eco_handoff_views  = $(MRS_ECO_VIEWS)
+
 # --------------------------------------------------------------------------
 # Views of the top
 # --------------------------------------------------------------------------
@@ -51,27 +55,49 @@ mrs_handoff_views  = $(MRS_VIEWS)
 
 MRS_VIEWS ?= build/mrs/views
 
-mrs_view_files = $(MRS_VIEWS)/mrs.lef $(foreach corner,$(HANDOFF_CORNERS),$(MRS_VIEWS)/mrs_$(corner).lib)
+# libraries SLICE_VIEWS: Liberty of one corner's timing view of the top
+mrs_view_libraries_slow    = $(TOP_SLOW_LIBS) $(1)/mrs_slice_slow.lib
+mrs_view_libraries_typical = $(subst _SS_nldm_,_TT_nldm_,$(TOP_SLOW_LIBS)) $(1)/mrs_slice_typical.lib
+mrs_view_libraries_fast    = $(TOP_FAST_LIBS) $(1)/mrs_slice_fast.lib
 
-mrs_view_libraries_slow    = $(TOP_SLOW_LIBS) $(SLICE_VIEWS)/mrs_slice_slow.lib
-mrs_view_libraries_typical = $(subst _SS_nldm_,_TT_nldm_,$(TOP_SLOW_LIBS)) $(SLICE_VIEWS)/mrs_slice_typical.lib
-mrs_view_libraries_fast    = $(TOP_FAST_LIBS) $(SLICE_VIEWS)/mrs_slice_fast.lib
-
-# session CORNER: timing view of one corner, and the abstract with the slow one
+# session FOLDER, SLICE_VIEWS, CORNER: timing view of one corner, and the
+# abstract with the slow one, from the top's final database
 define mrs_view_session
-	TOP_CORNERS=$(1) TOP_VIEW_LIBS="$(mrs_view_libraries_$(1))" TOP_VIEWS=$(abspath $(MRS_VIEWS)) \
-	TOP_INPUT=$(abspath $(mrs_handoff_build))/final.odb TOP_SPEF=$(abspath $(mrs_handoff_build))/final.spef \
+	TOP_CORNERS=$(3) TOP_VIEW_LIBS="$(call mrs_view_libraries_$(3),$(2))" TOP_VIEWS=$(abspath $(1)) \
+	TOP_INPUT=$(abspath build/mrs)/final.odb TOP_SPEF=$(abspath build/mrs)/final.spef \
 	    openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/mrs/views.tcl \
-	    > $(MRS_VIEWS)/views_$(1).log 2>&1
-	@! grep -n 'STA-0[0-9]*\].*not found' $(MRS_VIEWS)/views_$(1).log
+	    > $(1)/views_$(3).log 2>&1
+	@! grep -n 'STA-0[0-9]*\].*not found' $(1)/views_$(3).log
 endef
 
-$(mrs_view_files) &: $(mrs_handoff_build)/final.odb $(mrs_handoff_build)/final.spef flow/mrs/views.tcl \
-                     $(SDC_FILE) $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/mrs_slice_$(corner).lib)
-	mkdir -p $(MRS_VIEWS)
-	$(call mrs_view_session,slow)
-	$(call mrs_view_session,typical)
-	$(call mrs_view_session,fast)
+# views FOLDER, SLICE_VIEWS: the top's abstract and timing views on the
+# slice views given
+define mrs_views
+$(1)/mrs.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/mrs_$(corner).lib) &: build/mrs/final.odb \
+        build/mrs/final.spef flow/mrs/views.tcl $(SDC_FILE) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(2)/mrs_slice_$(corner).lib)
+	mkdir -p $(1)
+	$$(call mrs_view_session,$(1),$(2),slow)
+	$$(call mrs_view_session,$(1),$(2),typical)
+	$$(call mrs_view_session,$(1),$(2),fast)
+endef
+
+$(eval $(call mrs_views,$(MRS_VIEWS),$(SLICE_VIEWS)))
+
+# --------------------------------------------------------------------------
+# Views of the top after the late change
+# --------------------------------------------------------------------------
+# The same top database, timed with the changed slice's views. Its layout
+# is the top's merged with the changed slice's GDS (make mrs_eco-gds), and
+# its netlist, parasitics and DEF are the top's own.
+
+MRS_ECO_VIEWS   ?= build/mrs_eco/views
+SLICE_ECO_VIEWS ?= build/mrs_slice_eco/views
+
+$(eval $(call mrs_views,$(MRS_ECO_VIEWS),$(SLICE_ECO_VIEWS)))
+
+$(addprefix build/mrs_eco/final.,v spef def): build/mrs_eco/final.%: build/mrs/final.%
+	cp $< $@
 
 # --------------------------------------------------------------------------
 # Files of each level

@@ -59,7 +59,7 @@ eco: slice
 	$(call job,eco,$(SUB) mrs_slice_eco-views)
 eco-top: top eco
 	$(call job,eco-top,$(SUB) mrs_eco-gds)
-handoff: top eco
+handoff: eco-top
 	$(call job,handoff,$(SUB) handoff-files)
 
 # --------------------------------------------------------------------------
