@@ -290,15 +290,17 @@ must take each chain's polarity from the hand-off netlist.
 9. Status
 =========
 
-The slice and the top pass sign-off in R031, one ``make signoff`` in a
-clean checkout, and flat timing, IR, the SLVT share, scan shift and the
-floorplan checks pass in the same run. The slice after the late change and
-the top with eight such slices pass sign-off in R033, as do flat timing
-and scan shift with them.
+Release 1.0 is run R034, one ``make signoff`` with the release bars in a
+clean checkout of commit 5c83d11. The slice and the slice after the late
+change give SIGNOFF PASS there. The top and the top after the late change
+do not (setup -3.36 ps and -0.05 ps at SS, on ``copy_ready`` into slices 4
+and 5), and flat func hold misses by 4.29 ps on ``desc_valid``. The
+hand-off set of R034 comes from that run, so its top views are those of a
+top that is not signed off. Its manifest names the run ``unrecorded``.
 
-The hand-off set has been made only on earlier databases (R025, whose top
-missed setup) and as a trial on those of R031 and R033, so a set from one
-signed-off run still has to be made by ``make views``. The changed
-slice's slow view differs from the frozen one's by up to 19.3 ps
-(``scan_out``) and 14.5 ps on the copy ports, so a chip that takes the
-late change must use the views in ``mrs_eco``.
+Earlier, the slice and the top passed sign-off in R031 and both levels
+after the late change in R033, with flat timing passing. Those databases
+came from other commits and are not kept. The changed slice's slow view
+differs from the frozen one's by up to 19.3 ps (``scan_out``) and 14.5 ps
+on the copy ports, so a chip that takes the late change must use the
+views in ``mrs_eco``.

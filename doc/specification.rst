@@ -99,6 +99,9 @@ only for them.
          repair rounds
    R033  R032's late change with a third round that   changed slice and top after the
          sizes cells on extracted wires               change signed off; flat timing passes
+   R034  release 1.0: every level by one ``make       both slices signed off; both tops
+         signoff`` with the release bars in a clean    miss setup (-3.4 ps, -0.05 ps) and
+         clone, commit 5c83d11                         flat func hold misses (-4.3 ps)
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the

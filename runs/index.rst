@@ -50,6 +50,7 @@ clock tree uses ideal clocks, so it is an estimate.
    R031  both         sign-off       +5.6      0         +11.8     0         0      2,849.8     ``make signoff`` once, 258cedb; flat passes
    R032  eco slice    sign-off       -48.7     -48.7     +14.0     0         0      3,983.1     every wire kept, windows shifted; routing, drc pass
    R033  eco slice    sign-off       +9.1      0         +12.4     0         0      3,983.4     third round sizes 8 cells; both eco levels pass
+   R034  all four     release        -3.4      -12.5     +6.9      0         0      2,849.8     release 1.0, 5c83d11; both slices pass, tops fail
    ====  ===========  =============  ========  ========  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

@@ -10,28 +10,37 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R031: the west region, eight slices and the south channel](runs/r031_top_final.png)
+![Top after routing, run R034: the west region, eight slices and the south channel](runs/r034_top_final.png)
 
-Every level passes sign-off, the late change included, but no single
-`make signoff` run has yet signed off all four levels on one commit, and
-release 1.0 has not been run. The frozen design's RTL is frozen at commit
-ce4000e, and R031 ran `make signoff` once in a clean clone of commit
-258cedb. The slice (`mrs_slice`) and the top (`mrs`) both give **SIGNOFF
-PASS** there (top setup +5.61 ps at SS, hold +11.82 ps at FF), and again
-with `--record` from the repository, where the lock is compared. Every own
-check of the frozen design passes in that run, flat timing in both modes
-at SS and FF included.
+Release 1.0 is run R034, one `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit 5c83d11. It rebuilt every level from the RTL, the
+late change's three ECO rounds included, and signed off each level with
+the release bars and the lock compared. The release is **not signed off**.
 
-The late change (section 11 of the specification) is an ECO on R030's
-frozen slice, whose DEF and timing views are byte for byte R031's. In R033
-the changed slice (`mrs_slice_eco`) and the top after the change
-(`mrs_eco`, R031's top with the changed slice's views and GDS) both give
-**SIGNOFF PASS** with `--record` from the repository. Flat timing with
-eight changed slices passes in both modes (func setup +9.14 ps, hold
-+5.27 ps), as do the scan shift simulations and the SLVT share. The first
-two of its three ECO rounds are R032's databases, made by an earlier form
-of the recipe (runs/r033_slice_eco_sizing.rst). SRAM timing and power rest
-on typical-only views and are estimates.
+| Level | R034 verdict | Setup at SS, hold at FF |
+|---|---|---|
+| `mrs_slice`, the slice | **SIGNOFF PASS** | +10.74 ps, +13.12 ps |
+| `mrs`, the top | **SIGNOFF FAIL** (slack) | -3.36 ps, +6.93 ps |
+| `mrs_slice_eco`, the slice after the late change | **SIGNOFF PASS** | +9.12 ps, +12.35 ps |
+| `mrs_eco`, the top after the late change | **SIGNOFF FAIL** (slack) | -0.05 ps, +6.93 ps |
+
+Flat func hold at FF misses by 4.29 ps (by 4.69 ps with eight changed
+slices), from `desc_valid` into the top's ingress registers. Every other
+own check passes in the run. Both top misses and the flat miss have one
+cause. The top's final stage levels the eight slices' clock pins against
+each other but not against the top's own flops, and this rebuild put the
+pins 2 to 12 ps earlier than R031's did. The setup misses run from
+`copy_ready` into slices 4 and 5 through one SLVT buffer, which leaves
+nothing to resize (runs/r034_release_1_0.rst).
+
+Earlier runs on other commits signed off the same levels. R031 (commit
+258cedb) gave SIGNOFF PASS for the slice and the top (top setup +5.61 ps,
+hold +11.82 ps) and passed flat timing, and R033 did the same for both
+levels after the late change. The top does not rebuild to the same
+database from run to run, and its margins in R031 were smaller than the
+spread between rebuilds. The frozen design's RTL is frozen at commit
+ce4000e. SRAM timing and power rest on typical-only views and are
+estimates.
 
 ## Targets and results
 
@@ -44,65 +53,74 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 passed (also with `--record`, lock compared) | R031 (= R018) |
+| Slice sign-off | SIGNOFF PASS | PASS, 29 passed, release bars, lock compared | R034 (= R018, R031) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed (inside `make signoff`, and with `--record`, lock compared) | R031 |
-| Top setup at SS, extracted | 0 ps at least | +5.61 ps (estimate; R030: +6.99 ps) | R031 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +11.82 ps (estimate; R030: +7.64 ps) | R031 |
-| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R031 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +9.14 ps, +5.94 ps (estimate) | R031, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +622.78 ps, +11.82 ps (estimate; R030: -1.48 ps) | R031, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R031 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R031 |
+| Top sign-off | SIGNOFF PASS | **FAIL**, 29 passed, slack failed (R031: PASS) | R034 |
+| Top setup at SS, extracted | 0 ps at least | **-3.36 ps**, 8 endpoints (estimate; R031: +5.61 ps) | R034 |
+| Top hold at FF, both modes, extracted | 0 ps at least | +6.93 ps (estimate; R031: +11.82 ps) | R034 |
+| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R034 |
+| Flat setup at SS and hold at FF, func | 0 ps at least | +9.93 ps, **-4.29 ps** (estimate; R031: +9.14 ps, +5.94 ps) | R034, `make flat-timing` |
+| Flat setup at SS and hold at FF, shift | 0 ps at least | +634.42 ps, +5.89 ps (estimate; R031: +622.78 ps, +11.82 ps) | R034, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R034 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R034 |
 | Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
-| Top clock: slice pins at SS | | 318.1 to 331.1 ps (R030: 319.1 to 324.3 ps) | R031, final |
-| Top clock skew at its own flops, SS | | 37.3 ps (R030: 30.3 ps) | R031, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R031, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.48% top, 16.01% flat | R031, `make slvt-share` |
+| Top clock: slice pins at SS | | 313.9 to 318.8 ps (R031: 318.1 to 331.1 ps) | R034, final |
+| Top clock skew at its own flops, SS | | 26.5 ps (R031: 37.3 ps) | R034, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R034, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.42% top, 16.00% flat (with changed slices 16.33%, 16.42%, 16.34%) | R034, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
-| Top's own cells (estimate 12,000) | | 20,259 routed | R031 |
-| Routed cells of the stage (estimate about 204,000) | | 180,331 | R031, `make slvt-share` |
+| Top's own cells (estimate 12,000) | | 20,268 routed | R034 |
+| Routed cells of the stage (estimate about 204,000) | | 180,340 (183,540 with the late change) | R034, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
-| Slice after the late change: sign-off | SIGNOFF PASS | PASS, 29 passed (with `--record`, lock compared) | R033 |
-| Slice after the late change: setup at SS, hold at FF | 0 ps at least | +9.1 ps, +12.35 ps (estimate); R032: -48.7 ps, 14 slew pins | R033 |
-| Frozen instances kept by the late change | 95% at least | 96.81% (1,026 cells added, 626 removed, 28 frozen resized, 12 moved) | R033 |
-| Top after the late change: sign-off | SIGNOFF PASS | PASS, 29 passed (with `--record`, lock compared) | R033 |
-| Top after the late change: setup at SS, hold at FF | 0 ps at least | +5.61 ps, +11.82 ps (estimate) | R033 |
-| Flat with eight changed slices, func setup SS, hold FF | 0 ps at least | +9.14 ps, +5.27 ps (estimate) | R033, `make flat-timing-eco` |
-| Flat with eight changed slices, shift setup SS, hold FF | 0 ps at least | +622.78 ps, +11.82 ps (estimate) | R033, `make flat-timing-eco` |
+| Slice after the late change: sign-off | SIGNOFF PASS | PASS, 30 passed, release bars, lock compared | R034 (= R033) |
+| Slice after the late change: setup at SS, hold at FF | 0 ps at least | +9.12 ps, +12.35 ps (estimate); R032: -48.7 ps, 14 slew pins | R034 (= R033) |
+| Frozen instances kept by the late change | 95% at least | 96.81% (1,026 cells added, 626 removed, 28 frozen resized, 12 moved) | R034 (= R033) |
+| Top after the late change: sign-off | SIGNOFF PASS | **FAIL**, 29 passed, slack failed (R033: PASS) | R034 |
+| Top after the late change: setup at SS, hold at FF | 0 ps at least | **-0.05 ps**, +6.93 ps (estimate; R033: +5.61 ps, +11.82 ps) | R034 |
+| Flat with eight changed slices, func setup SS, hold FF | 0 ps at least | +9.93 ps, **-4.69 ps** (estimate; R033: +9.14 ps, +5.27 ps) | R034, `make flat-timing-eco` |
+| Flat with eight changed slices, shift setup SS, hold FF | 0 ps at least | +634.42 ps, +6.30 ps (estimate; R033: +622.78 ps, +11.82 ps) | R034, `make flat-timing-eco` |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R031, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736, R033) | R031, `make scan-shift-top` |
-| Scan chains of the changed slice | shift through every chain | 8 of 8 pass, 6,327 flops | R033, `make scan-shift` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R034, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736) | R034, `make scan-shift-top` |
+| Scan chains of the changed slice | shift through every chain | 8 of 8 pass, 6,327 flops | R034, `make scan-shift` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Flat func hold passes by 5.94 ps only (R031, from `copy_ready[9]` into
-  slice 2's FIFO), and by 5.27 ps on the same path with eight changed
-  slices (R033). Only the flat run sees it.
+- Release 1.0 (R034) misses at the top. Setup at SS is -3.36 ps (8
+  endpoints from `copy_ready` into slices 4 and 5), -0.05 ps after the
+  late change, and flat func hold at FF is -4.29 ps (-4.69 ps with eight
+  changed slices, `desc_valid` into `u_ingress`). The final stage levels
+  the slices' clock pins against each other but sets no offset against
+  the top's own flops, and in R034 they came out 2 to 12 ps earlier than
+  in R031. An offset that puts the slices' flops a few picoseconds after
+  the top's is the next fix. It has not been made, and a new release run
+  is needed after it. The attempts so far are listed in the R034 record.
 - The top does not rebuild to the same database from run to run. R030's
   placement differs from R028's in the orientation of three flops of the
-  west half station, after `optimize_mirroring`, and R031's differs from
-  R030's; every later stage differs from there (R029, R031). The cause
-  has not been traced. The slice rebuilds to the same views.
+  west half station, after `optimize_mirroring`, and R031's and R034's
+  differ again; every later stage differs from there (R029, R031, R034).
+  The cause has not been traced. The slice and the late change's ECO
+  stage rebuild to the same views (R034 repeats R018's and R033's
+  figures).
 - The top's slew stage routes the whole top again for each round of
   buffers: two rounds (R030: 4 and 1 buffers, R031: 2 and 1) took about
   35 minutes each with 14 threads beside other runs.
 - The final stage's timing fixes are footprint swaps on the extracted
-  wires: RVT trunk buffers to level the slice taps (R030: 10, R031: 8),
+  wires: RVT trunk buffers to level the slice taps (R031: 8, R034: 9),
   LVT on paths under 2 ps of setup slack and into slice pins under 20 ps
-  (R030: none, R031: 10). The slice's timing view puts the required time
-  at a spine pin about 17.6 ps later than its netlist (R021), so the
-  top's own timing is optimistic there; flat func setup covers it and
-  passes (R031: +9.14 ps).
+  (R031: 10, R034: none, since R034's failing paths hold only an SLVT
+  input buffer). The slice's timing view puts the required time at a
+  spine pin about 17.6 ps later than its netlist (R021), so the top's own
+  timing is optimistic there; flat func setup covers it and passes (R034:
+  +9.93 ps).
 - The late change's ECO stage (flow/mrs_slice_eco/) patches the frozen
   slice (969 cells added, 626 removed, 25 scan flops stitched), places new
   cells four sites apart, routes with every frozen wire in place and the
@@ -110,8 +128,8 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   rounds of extraction and repair. The resizer's own rounds time the nets
   they change by estimate and left 48.7 ps of setup and 14 slew pins
   (R032). The third round sizes cells on the extracted wires alone (8
-  cells, R033). In R033 the first two rounds are R032's databases. The
-  three rounds together have not run in one make from a clean checkout.
+  cells, R033). The three rounds ran in one make from a clean checkout
+  in R034 and gave R033's figures again.
 - Every detailed route of the ECO stage passes over the whole slice, so
   each round takes 23 to 43 minutes with 7 threads however few nets it
   changes.
@@ -189,7 +207,10 @@ sign-off runs and checks. Each job logs to build/signoff_jobs/ and prints
 one line when it ends; a job whose input failed is not run, and the target
 fails if any job failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv
 (the four sign-off runs then follow one another) and
-`SIGNOFF_FLAGS=--release` applies the release bars. It takes several hours
+`SIGNOFF_FLAGS=--release` applies the release bars. The hand-off
+manifest names the run from the environment variable `RUN_ID` (for
+example `RUN_ID=R035 make signoff SIGNOFF_FLAGS=--release`); R034 ran
+without it, so its manifest reads `unrecorded`. It takes several hours
 and runs outside CI. Clock insertion delay and skew are reported by every
 clock tree and final stage (scripts/clock_report.tcl,
 scripts/top_clock_report.tcl).
