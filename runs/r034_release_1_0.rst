@@ -182,6 +182,38 @@ and costs hold on paths from the top into the slices, which the top's
 own sign-off reads at +6.93 ps worst. It changes the flow, and a new
 release run is then needed.
 
+A trial on R034's own database tested the first fix. Its final stage ran
+again from R034's slew-stage database with the tap target raised to the
+top flops' mean at SS (606.0 ps) less the slice's insertion delay
+(288.5 ps) plus a lag of 8 ps, that is 325.5 ps. The same rule then
+swapped 9 trunk buffers to RVT. Slices 0 to 5 reached 321.0 to 325.8 ps,
+but slices 6 and 7 stayed at 314 ps, since every trunk buffer above them
+was already RVT.
+
+.. table:: Trial of a slice lag of 8 ps on R034's database
+
+   ==============================  ==========  ==========
+   Figure                          R034        Trial
+   ==============================  ==========  ==========
+   slice pins at SS                313.9 to    313.9 to
+                                   318.8 ps    325.8 ps
+   sign-off setup at SS            -3.36 ps    +2.22 ps
+   sign-off hold at FF             +6.93 ps    +6.73 ps
+   flat func setup at SS           +9.93 ps    +9.93 ps
+   flat func hold at FF            -4.29 ps    -1.27 ps
+   flat shift hold at FF           +5.89 ps    +6.73 ps
+   ==============================  ==========  ==========
+
+The sign-off figures are from ``signoff run --only slack`` and the flat
+ones from ``make flat-timing-func-fast``, ``flat-timing-func-slow`` and
+``flat-timing-shift-fast``, in a separate folder. The lag closes the
+top's setup but leaves flat hold on ``desc_valid`` 1.27 ps short, because
+slices 6 and 7 did not move, and the worst setup paths now run into them
+(+2.22 ps). A full fix therefore also needs more hold margin on the
+descriptor inputs in the top's repair stage, and a way to delay the taps
+of slices 6 and 7. Neither is in the flow yet, and the trial's script
+change was not committed.
+
 The hand-off set was written (40 files with the manifest), but its
 manifest names the run as ``unrecorded``, because the release command did
 not set ``RUN_ID``. The top's views in it come from the failing top.

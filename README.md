@@ -100,9 +100,12 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   changed slices, `desc_valid` into `u_ingress`). The final stage levels
   the slices' clock pins against each other but sets no offset against
   the top's own flops, and in R034 they came out 2 to 12 ps earlier than
-  in R031. An offset that puts the slices' flops a few picoseconds after
-  the top's is the next fix. It has not been made, and a new release run
-  is needed after it. The attempts so far are listed in the R034 record.
+  in R031. A trial of an 8 ps lag of the slices' flops behind the top's,
+  on R034's database, gave setup +2.22 ps but flat func hold -1.27 ps,
+  since the taps of slices 6 and 7 could not be delayed by swaps. The
+  descriptor inputs therefore also need more hold margin in the top's
+  repair stage. Neither change is in the flow yet, and a new release run
+  is needed after them. The attempts so far are in the R034 record.
 - The top does not rebuild to the same database from run to run. R030's
   placement differs from R028's in the orientation of three flops of the
   west half station, after `optimize_mirroring`, and R031's and R034's
