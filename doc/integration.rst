@@ -122,7 +122,8 @@ block's registers, about 590 ps after ``clk`` at SS (R014). The chip's tree must
 therefore reach ``clk`` about that much ahead of the neighbours' registers,
 as the top does for its slices, or the chip's timing must charge the
 difference to the port paths. ``clk_csr`` has a small tree of its own in
-the west region.
+the west region. ``clk_csr`` may stop while ``csr_req`` and ``csr_ack`` are
+both low.
 
 4. Resets
 =========
@@ -174,17 +175,22 @@ Interface*, section 9.
      - Resets the top's core domain, the stations and every slice.
        ``desc_ready`` and ``ref_valid`` fall at the fourth ``clk`` edge
        after ``rst_n`` falls, and ``copy_valid`` within 8 cycles. Descriptors in flight are
-       dropped without a reference count. The register port side is not
-       reset, and an access that the reset met is performed after the
-       slices have cleared their tables.
+       dropped without a reference count. The reset empties every output
+       FIFO. The copies lost include copies counted in ``ref_count`` values
+       already sent, so the buffer manager must be reset with ``rst_n``.
+       The register port side is not reset, and an access that the reset
+       met is performed after the slices have cleared their tables.
    * - ``rst_csr_n``
      - Resets the register port side only. ``csr_ack`` and ``csr_rdata``
        are 0 from the fourth ``clk_csr`` edge after ``rst_csr_n`` falls,
        and ``csr_req`` is ignored
        until the reset ends. A request raised during the reset, or in the
        first cycle after it, is held and served once the port side is out
-       of reset and the core side is idle. Descriptor traffic is not
-       affected.
+       of reset and the core side is idle. A ``csr_req`` still high when
+       the reset ends is served as a new access, also one acknowledged
+       before the reset, so a requester that is not reset with
+       ``rst_csr_n`` must drop ``csr_req`` before the reset ends.
+       Descriptor traffic is not affected.
 
 4.3 Core reset sequence
 -----------------------

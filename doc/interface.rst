@@ -40,6 +40,8 @@ and asynchronous at the stage's ports.
    ``rst_csr_n``  active low   register port reset, resets the register port side only
    =============  ===========  ========================================================
 
+``clk_csr`` may stop while ``csr_req`` and ``csr_ack`` are both low.
+
 In scan shift mode both clocks run at 10 ns with ``scan_en`` high. The
 functional behaviour below applies with ``scan_en`` low.
 
@@ -145,7 +147,8 @@ A descriptor is accepted on a rising edge of ``clk`` at which both
 output. It is low while the core is in reset, while the slices clear their
 tables after a core reset, while any slice has no free input queue entry,
 and while 32 descriptors are outstanding. A descriptor is outstanding from
-its accept edge until its reference count is sent.
+its accept edge until its reference count is sent. ``desc_valid`` may fall,
+and ``desc_data`` change, in any cycle before the accept.
 
 5.2 Replication and policy
 --------------------------
@@ -223,7 +226,8 @@ sent before all of the descriptor's copies have left their FIFOs.
 
 Without bank conflicts and without egress backpressure, the stage accepts
 one descriptor in every cycle. The latency from the accept edge to the edge
-at which ``ref_valid`` is sampled high is at most 21 cycles.
+at which ``ref_valid`` is sampled high is at most 21 cycles. The limit holds
+under any register traffic.
 
 A slice decides the copies of one descriptor in one cycle when their
 policy reads fall into different banks. Each further copy on an already used
@@ -263,8 +267,8 @@ egress backpressure included, because table accesses never wait for
 descriptors (section 8). Once ``csr_req`` falls, ``csr_ack`` falls within
 the same bound.
 
-After a core reset, an access is held until every slice has cleared its
-tables, and the bound counts from the end of the clear. After a register
+After a core reset, an access is held until ``desc_ready`` rises, and the
+bound counts from that edge. After a register
 port reset, an access is held until the core side has finished any access
 taken before the reset.
 
@@ -319,8 +323,9 @@ The registers of a slice are given below. Local addresses are
    ===============  ====  =========================================================
    0x000 to 0x003   RW    permit counter of local port 0 to 3, 32 bits, wraps
    0x004 to 0x007   RW    deny counter of local port 0 to 3, 32 bits, wraps
-   0x008            RO    status: [3:0] FIFO not empty, [7:4] FIFO full, a bit a
-                          local port, [31:8] 0
+   0x008            RO    status, a bit a local port: [3:0] FIFO not empty,
+                          [7:4] FIFO full (all 12 entries hold copies),
+                          [31:8] 0
    0x010            \-    frozen design: reserved for the default verdict, reads 0,
                           writes ignored
    0x010            RW    after the late change: default verdict, 2 bits a local
@@ -362,7 +367,9 @@ above (stage addresses 0xFF00 and above), and are given below.
    Stage address  Type  Contents
    =============  ====  ==============================================================
    0xFF00         RO    status: [0] slices ready, [13:8] outstanding descriptors,
-                        other bits 0
+                        each counted from the edge after its accept edge to the
+                        edge before the one that raises its ``ref_valid``, other
+                        bits 0
    0xFF01         RW    accepted descriptors, 32 bits, wraps
    =============  ====  ==============================================================
 
@@ -460,7 +467,9 @@ its own reset acts, a slice goes on deciding the copies in its pipeline and
 pushing them into its FIFOs. A copy pushed after ``rst_n`` falls may
 therefore still leave, like any copy already in a FIFO, until
 ``copy_valid`` falls. Descriptors in flight are dropped without a reference
-count.
+count. The reset empties every output FIFO. The copies lost include copies
+counted in ``ref_count`` values already sent, so the buffer manager must be
+reset with ``rst_n``.
 
 After the reset ends, each slice clears its twelve table memories in 256
 cycles, all counters read 0, and ``desc_ready`` rises once every slice has
@@ -474,8 +483,8 @@ dropped unless their enforce mode is monitor. Class 0 copies that a slice
 decides after ``rst_n`` falls and before its own reset acts use the value
 that the register held before the reset. An access to the register
 raised in the first ``clk_csr`` cycle after ``rst_n`` rises is held, like
-any register access, until every slice has cleared its tables (section
-6.2). A read held in this way returns 0.
+any register access, until ``desc_ready`` rises (section 6.2). A read held
+in this way returns 0.
 
 9.2 Register port reset
 -----------------------
@@ -487,7 +496,10 @@ edge after ``rst_csr_n`` falls, and ``csr_req`` is ignored until the reset
 ends. Descriptor
 traffic is not affected. A request raised during the reset, or in the first
 cycle after it, is held and served once the port side is out of reset and
-the core side is idle.
+the core side is idle. A ``csr_req`` still high when the reset ends is
+served as a new access, also one acknowledged before the reset, so a
+requester that is not reset with ``rst_csr_n`` must drop ``csr_req`` before
+the reset ends.
 
 10. Slice ports
 ===============
