@@ -38,14 +38,16 @@ slvt-share-eco:
 # --------------------------------------------------------------------------
 # Flat timing of the top and its slices
 # --------------------------------------------------------------------------
-# One sta session for each mode and corner, each in one thread. Setup is
-# taken at the slow corner and hold at the fast one.
+# One sta session for each mode and corner, each in one thread: setup and
+# hold at the slow corner, hold at the fast one. FLAT_SDC replaces the
+# mode's constraints.
 
 FLAT_TOP_NETLIST   ?= build/mrs/final.v
 FLAT_TOP_SPEF      ?= build/mrs/final.spef
 FLAT_SLICE_NETLIST ?= build/mrs_slice/final.v
 FLAT_SLICE_SPEF    ?= build/mrs_slice/final.spef
 FLAT_TIMING_BUILD  ?= build/flat_timing
+FLAT_SDC           ?=
 FLAT_TIMING_RUNS    = func-slow func-fast shift-slow shift-fast
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
@@ -58,7 +60,7 @@ $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%:
 	FLAT_TIMING_MODE=$(word 1,$(subst -, ,$*)) FLAT_TIMING_CORNER=$(word 2,$(subst -, ,$*)) \
 	FLAT_TIMING_TOP_NETLIST="$(FLAT_TOP_NETLIST)" FLAT_TIMING_TOP_SPEF="$(FLAT_TOP_SPEF)" \
 	FLAT_TIMING_SLICE_NETLIST="$(FLAT_SLICE_NETLIST)" FLAT_TIMING_SLICE_SPEF="$(FLAT_SLICE_SPEF)" \
-	FLAT_TIMING_BUILD="$(FLAT_TIMING_BUILD)" \
+	FLAT_TIMING_BUILD="$(FLAT_TIMING_BUILD)" FLAT_TIMING_SDC="$(FLAT_SDC)" \
 	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=$$?; \
 	grep -E '^(flat timing|FIGURE)' $$log || true; \
 	if [ $$status -eq 124 ]; then \

@@ -29,9 +29,10 @@ set slices 8
 # --------------------------------------------------------------------------
 # Inputs
 # --------------------------------------------------------------------------
+# Setup is a target at SS only, hold at both corners
 switch $corner {
-    slow    { set kit_corner SS; set check max; set check_name setup }
-    fast    { set kit_corner FF; set check min; set check_name hold }
+    slow    { set kit_corner SS; set checks {setup hold} }
+    fast    { set kit_corner FF; set checks {hold} }
     default { fail "corner '$corner' is neither slow nor fast" }
 }
 
@@ -46,7 +47,8 @@ foreach vt {LVT RVT SLVT} {
 }
 set sram_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib]
 
-set sdc           $root/constraints/mrs.$mode.sdc
+set sdc [expr {[info exists ::env(FLAT_TIMING_SDC)] && $::env(FLAT_TIMING_SDC) ne "" ?
+                $::env(FLAT_TIMING_SDC) : "$root/constraints/mrs.$mode.sdc"}]
 set top_netlist   $::env(FLAT_TIMING_TOP_NETLIST)
 set top_spef      $::env(FLAT_TIMING_TOP_SPEF)
 set slice_netlist $::env(FLAT_TIMING_SLICE_NETLIST)
@@ -64,7 +66,8 @@ foreach file [concat $cell_libs $sram_libs $sdc $top_netlist $top_spef $slice_ne
 }
 file mkdir $build
 set run ${mode}_$corner
-puts "flat timing: $mode mode, $corner corner ($kit_corner), $check_name"
+puts "flat timing: $mode mode, $corner corner ($kit_corner), [join $checks { and }]"
+puts "flat timing: constraints $sdc"
 puts "flat timing: top $top_netlist, $top_spef"
 puts "flat timing: slice $slice_netlist, [lsort -unique $slice_spefs]"
 
@@ -207,34 +210,42 @@ if {[llength $bare] || $partial} {
 puts "flat timing: every net annotated, $open open outputs left out"
 
 # --------------------------------------------------------------------------
-# Report
+# Reports
 # --------------------------------------------------------------------------
-set file $build/$run.rpt
-set report [open $file w]
-puts $report "Flat $check_name timing, $mode mode, $corner corner ($kit_corner)"
-puts $report "top   $top_netlist $top_spef"
-puts $report "slice $slice_netlist [lsort -unique $slice_spefs]"
-puts $report "Note that the SRAM delays come from typical-only views with 10% derates.\n"
-close $report
-report_worst_slack -$check -digits 2 >> $file
-report_tns -$check -digits 2 >> $file
-report_checks -path_delay $check -group_path_count 20 -fields {fanout cap slew} -digits 1 >> $file
+set misses {}
+foreach check_name $checks {
+    set check [expr {$check_name eq "setup" ? "max" : "min"}]
+    set file $build/${run}_$check_name.rpt
+    set report [open $file w]
+    puts $report "Flat $check_name timing, $mode mode, $corner corner ($kit_corner)"
+    puts $report "top   $top_netlist $top_spef"
+    puts $report "slice $slice_netlist [lsort -unique $slice_spefs]"
+    puts $report "constraints $sdc"
+    puts $report "Note that the SRAM delays come from typical-only views with 10% derates.\n"
+    close $report
+    report_worst_slack -$check -digits 2 >> $file
+    report_tns -$check -digits 2 >> $file
+    report_checks -path_delay $check -group_path_count 20 -fields {fanout cap slew} -digits 1 >> $file
 
-set report [open $file r]
-set text [read $report]
-close $report
-if {![regexp -line {^worst slack \S+ (-?[0-9.]+)$} $text -> wns]} {
-    fail "no worst slack in $file"
-}
-if {![regexp -line {^tns \S+ (-?[0-9.]+)$} $text -> tns]} {
-    fail "no total negative slack in $file"
-}
-if {[string first "Startpoint: " $text] < 0 || ![regexp -line {slack \((MET|VIOLATED)\)$} $text]} {
-    fail "no path in $file"
-}
+    set report [open $file r]
+    set text [read $report]
+    close $report
+    if {![regexp -line {^worst slack \S+ (-?[0-9.]+)$} $text -> wns]} {
+        fail "no worst slack in $file"
+    }
+    if {![regexp -line {^tns \S+ (-?[0-9.]+)$} $text -> tns]} {
+        fail "no total negative slack in $file"
+    }
+    if {[string first "Startpoint: " $text] < 0 || ![regexp -line {slack \((MET|VIOLATED)\)$} $text]} {
+        fail "no path in $file"
+    }
 
-puts [format "FIGURE flat_%s_%s_%s_ps wns %.2f tns %.2f" $check_name $mode $corner $wns $tns]
-if {$wns < 0} {
-    fail "$check_name slack $wns ps in $mode mode at the $corner corner, see $file"
+    puts [format "FIGURE flat_%s_%s_%s_ps wns %.2f tns %.2f" $check_name $mode $corner $wns $tns]
+    if {$wns < 0} {
+        lappend misses "$check_name slack $wns ps"
+    }
 }
-puts "flat timing: pass, $check_name in $mode mode at the $corner corner, see $file"
+if {[llength $misses]} {
+    fail "[join $misses {, }] in $mode mode at the $corner corner, see $build/${run}_*.rpt"
+}
+puts "flat timing: pass, [join $checks { and }] in $mode mode at the $corner corner, see $build/${run}_*.rpt"

@@ -3,9 +3,16 @@
 # Clock offset of the top's registers against the slice pins
 # ==========================================================================
 # The slice pins are tapped from the trunk, and each group of the top's
-# registers (west, mid and the two half stations) hangs on a head buffer. A chain of delay stages in
-# front of each head holds the group back until its mean arrival lies the
-# slice's insertion delay after the mean arrival at the slice pins.
+# registers (west, mid and the two half stations) hangs on a head buffer. A
+# chain of delay stages in front of each head holds the group back until
+# its mean arrival lies the slice's insertion delay, less the slices' lag,
+# after the mean arrival at the slice pins.
+#
+# The slices' flops lag the top's by TOP_SLICE_LAG_PS at SS, and by the
+# same share of the insertion delay at FF. Level with the top's, they left
+# copy_ready 3.4 ps short of setup into slices 4 and 5, and desc_valid 4.3
+# ps short of flat hold at FF (R034), since the budgets of both count from
+# the top's mean arrival at the top and from the slices' flat.
 
 # --------------------------------------------------------------------------
 # Arrivals
@@ -56,6 +63,11 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc slice_lag {corner} {
+    global slice_insertion
+    return [expr {$::env(TOP_SLICE_LAG_PS) * $slice_insertion($corner) / $slice_insertion(slow)}]
+}
+
 # Flop clock pins on a net and below it, through buffers and clock gates.
 # The tree's dummy loads have no output net.
 proc flop_pins {net} {
@@ -92,14 +104,14 @@ proc slice_pins {group} {
     return $pins
 }
 
-# Mean arrival at the slice pins plus the slice's insertion delay, minus
-# the group's mean arrival: the delay the group still lacks
+# Mean arrival at the slice pins plus the slice's insertion delay less the
+# lag, minus the group's mean arrival: the delay the group still lacks
 proc group_error {group corner} {
     global slice_insertion group_pins
     sta::worst_slack_cmd max
     set taps [lmap pin [slice_pins $group] {clock_arrival $pin $corner}]
     set flops [lmap pin $group_pins($group) {clock_arrival $pin $corner}]
-    return [expr {[mean $taps] + $slice_insertion($corner) - [mean $flops]}]
+    return [expr {[mean $taps] + $slice_insertion($corner) - [slice_lag $corner] - [mean $flops]}]
 }
 
 proc worst_error {group} {

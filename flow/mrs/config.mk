@@ -160,6 +160,9 @@ export TOP_DELAY_CELLS   = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_
 # the slice and by the slice's figure for flat timing.
 export TOP_HOLD_MARGIN_PS = 14
 
+# Lag of the slices' flops behind the top's at SS (balance.tcl)
+export TOP_SLICE_LAG_PS = 10
+
 # Slew repair on routed parasitics aims this far under the limit, in percent
 export TOP_SLEW_MARGIN_PCT = 20
 

@@ -105,6 +105,11 @@ puts "eco: [llength $slow_loads] long-wire loads over $slew_target ps buffered"
 # times those inputs 40 ps tighter for hold.
 set_input_delay {*}[at_mean_arrival clk] -min -40.0 [get_ports {copy_ready[*]}]
 
+# desc_valid missed flat hold at FF by 4.3 ps where the top's own check
+# gave +24.0 ps (R034, into u_ingress), so this repair times it 8 ps
+# tighter than the earlier ones.
+set_input_delay {*}[at_mean_arrival clk] -min -18.0 [get_ports desc_valid]
+
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)

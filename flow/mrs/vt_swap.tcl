@@ -33,8 +33,8 @@ global_connect
 # 290.4 against 307.4 ps at the slice pins), and their copy_ready inputs
 # had 13 ps less setup slack than the other slices' (R025: -2.86 against
 # +11.2 ps at least). A trunk buffer that feeds only slice pins, through
-# other trunk buffers, all of them more than 4 ps before the latest slice
-# pin, takes the RVT cell of the same footprint, the one nearest the root
+# other trunk buffers, all of them more than 4 ps before the target below,
+# takes the RVT cell of the same footprint, the one nearest the root
 # first, one at a time. Paths out of those slices and hold into them had
 # 20 ps and more to spare (R025).
 source [file join [file dirname [info script]] balance.tcl]
@@ -74,13 +74,26 @@ proc slice_pin_arrivals {} {
     return $arrival
 }
 
-# The target is the latest slice pin before any swap. A swap that puts a
-# slice pin more than 2 ps past it is taken back, so the taps only close
-# up on the latest and never chase it: without that bound, a first version
-# swapped 16 buffers on the clean run's database and moved the latest
-# slice pin from 315.4 to 340.0 ps, with slices 6 and 7 still early.
+# The target is the latest slice pin before any swap, or the pin arrival
+# that puts the slices' flops the lag behind the top's mean, if that is
+# later. A swap that puts a slice pin more than 2 ps past the target is
+# taken back, so the taps only close up on it and never chase it: without
+# that bound, a first version swapped 16 buffers on the clean run's
+# database and moved the latest slice pin from 315.4 to 340.0 ps, with
+# slices 6 and 7 still early.
+set slice_insertion(slow) [slice_insertion $::env(SLICE_CLOCK_SLOW)]
 set arrival [slice_pin_arrivals]
-set target [tcl::mathfunc::max {*}[dict values $arrival]]
+set top_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend top_flops [clock_arrival [get_pins [$inst getName]/CLK] slow]
+    }
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set lagging [expr {[mean $top_flops] - $slice_insertion(slow) + $::env(TOP_SLICE_LAG_PS)}]
+set target [expr {max($latest, $lagging)}]
+puts [format "vt_swap: top flops at %.1f ps mean, slice pin target %.1f ps (latest %.1f, lag %.1f), slow" \
+    [mean $top_flops] $target $latest $lagging]
 foreach pin [lsort [dict keys $arrival]] {
     puts [format "vt_swap: %s at %.1f ps before, slow" $pin [dict get $arrival $pin]]
 }
