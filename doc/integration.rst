@@ -99,9 +99,9 @@ The chip must provide the clocks below.
 
 ``clk`` enters under the channel between slices 3 and 4 and drives two
 trunk arms along the south channel. Each slice's clock pin is tapped ahead
-of the top's registers by the slice's own insertion delay, so that the
-registers of both levels see the clock together (*Multicast Replication
-Stage: Specification*, section 7). The arrivals on the final databases,
+of the top's registers by the slice's own insertion delay less 10 ps, so
+that the slices' registers see the clock 10 ps after the top's at SS
+(*Multicast Replication Stage: Specification*, section 7). The arrivals on the final databases,
 counted from the clock pins with the constraints' port driver, are given
 below. The top's figures are from R014 and the slice's tree from R009.
 

@@ -780,12 +780,20 @@ root.
 
 Each slice's clock pin is tapped earlier than the top's own registers at
 that point by the slice's insertion delay, taken from the slice's timing
-views, so that the slice's registers see the clock with the top's. The
-slice's pin-to-register latency is written into its budgets. The SRAM clock
-pins join the register tree of their slice.
+views, less a lag of 10 ps at SS (6.1 ps at FF, the same share of the
+insertion delay). The slice's registers therefore see the clock 10 ps
+after the top's. The ``copy_ready`` budget counts from the mean arrival
+at the top's registers when the top is timed alone, and the descriptor
+input budget from the mean over the slices' registers when it is timed
+flat. With the two levels' registers level, ``copy_ready`` missed setup
+into slices 4 and 5 by 3.4 ps and ``desc_valid`` missed flat hold at FF by
+4.3 ps (R034), and the lag adds to both. The slice's pin-to-register
+latency is written into its budgets. The SRAM clock pins join the register
+tree of their slice.
 
 The top's own registers form five groups, each on a head buffer with a
-chain of delay stages that holds it back by the slice's insertion delay.
+chain of delay stages that holds it back by the slice's insertion delay
+less the lag.
 The west group (ingress, count return, register port core side) and the
 mid station are fed from the root, the west group through a line of trunk
 buffers along the channel. Each half station is fed from the branch point
@@ -807,8 +815,10 @@ R025 the trunk reached slices 6 and 7 17 ps before the other six at SS
 (290.4 against 307.3 to 309.5 ps), which left their ``copy_ready`` inputs
 13 ps less setup slack than the other slices' and missed by 2.86 ps. The
 final stage gives a trunk buffer whose slice pins all see the clock more
-than 4 ps before the latest slice pin the RVT cell of the same footprint,
-nearest the root first, and times again after each swap. On R025's
+than 4 ps before the target the RVT cell of the same footprint, nearest
+the root first, and times again after each swap. The target is the latest
+slice pin, or the pin arrival that puts the slices' registers 10 ps after
+the top's mean at SS if that is later. On R025's
 database it swapped three buffers and the slice pins lay within 307.3 to
 311.2 ps (R027). A swap keeps the footprint and the wires, so the
 extracted parasitics stand.
