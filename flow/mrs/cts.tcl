@@ -268,7 +268,6 @@ foreach group $groups {
 global_connect
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # --------------------------------------------------------------------------
@@ -297,7 +296,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -159,7 +159,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # The router keeps the wires of nets whose pins stayed put. A net with a

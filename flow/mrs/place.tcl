@@ -334,6 +334,10 @@ repair_design
 # --------------------------------------------------------------------------
 # Detailed placement and timing repair
 # --------------------------------------------------------------------------
+# No stage of the top runs optimize_mirroring. From one database it
+# mirrored two half station flops differently from run to run (five
+# outcomes in eight runs, at one thread and at four), and everything after
+# placement then differed. It gained 1.0% of wire length.
 
 detailed_placement -max_displacement {200 100}
 
@@ -343,7 +347,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement {200 100}
-optimize_mirroring
 check_placement -verbose
 
 # --------------------------------------------------------------------------

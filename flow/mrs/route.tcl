@@ -72,7 +72,6 @@ repair_timing -setup -repair_tns 100
 
 global_route -start_incremental
 detailed_placement
-optimize_mirroring
 global_route -end_incremental -allow_congestion -critical_nets_percentage 0 \
     -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

@@ -134,7 +134,6 @@ close $report
 puts "slew: round $round, $count buffers"
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # --------------------------------------------------------------------------
