@@ -84,9 +84,10 @@ proc slice_pin_arrivals {} {
 set slice_insertion(slow) [slice_insertion $::env(SLICE_CLOCK_SLOW)]
 set arrival [slice_pin_arrivals]
 set top_flops {}
-foreach inst [$block getInsts] {
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend top_flops [clock_arrival [get_pins [$inst getName]/CLK] slow]
+        lappend top_flops [clock_arrival $pin slow]
     }
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrival]]
