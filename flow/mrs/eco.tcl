@@ -161,44 +161,24 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# The router keeps the wires of nets whose pins stayed put. A net with a
-# new, resized or moved cell on it loses its wires and is routed again.
-set touched [dict create]
+# Every signal net loses its wires and is routed again from the guides.
+# With the wires of unchanged nets kept, the router's first pass ended
+# with 910,159 violations and stopped on its connectivity check (DRT-0206)
+# after this stage had taken a delay stage out of two groups (R035), and
+# that pass routes every net in either case.
 set changed 0
 foreach inst [$block getInsts] {
-    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+        incr changed
     }
 }
-# Nets from slice to slice (the scan hops across the channels) are routed
-# anew too. Their kept wires failed the router's connectivity check at the
-# slice pins after the incremental route (DRT-0206, R011).
+set touched [dict create]
 foreach net [$block getNets] {
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [$net isSpecial]} {
+    if {[$net isSpecial]} {
         continue
     }
-    set between_slices 1
-    foreach iterm $iterms {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set between_slices 0
-            break
-        }
-    }
-    if {$between_slices} {
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
+    dict set touched [$net getName] $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
