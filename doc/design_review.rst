@@ -149,13 +149,12 @@ run is recorded.
        budgets.
      - Skew and insertion script at floorplan and after the clock tree. Flat
        timing at SS and FF in both modes.
-     - open: after routing and extraction (R017) the eight slice pins lie
-       within 24 ps of each other (295.1 to 318.6 ps at SS), and the top's
-       flops' mean equals the slices' flops'. Flat timing on R017 with the
-       R018 slices: func hold +1.2 ps at FF, shift hold +6.0 ps, shift
-       setup +633.6 ps, func setup -144.7 ps at SS on the half stations'
-       spine broadcast nets, whose slew at the far slice pin the slice's
-       timing view hides.
+     - pass: on R035's final databases the eight slice pins lie within
+       6.2 ps of each other at SS (316.0 to 322.2 ps), and the slices'
+       flops lag the top's by 27.4 ps at SS and 8.4 ps at FF. Flat timing
+       in func mode: setup +13.22 ps at SS, hold +11.98 ps at SS and
+       +8.63 ps at FF. In shift mode: setup +629.22 ps, hold +11.98 ps at
+       SS and +13.38 ps at FF.
    * - R9
      - The IR limit gives 2% to the top. At about 1.6 W/mm2 with one source
        point per bump, the top grid alone was estimated at 2.7%.

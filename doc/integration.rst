@@ -99,26 +99,27 @@ The chip must provide the clocks below.
 
 ``clk`` enters under the channel between slices 3 and 4 and drives two
 trunk arms along the south channel. Each slice's clock pin is tapped ahead
-of the top's registers by the slice's own insertion delay less 10 ps, so
-that the slices' registers see the clock 10 ps after the top's at SS
-(*Multicast Replication Stage: Specification*, section 7). The arrivals on the final databases,
-counted from the clock pins with the constraints' port driver, are given
-below. The top's figures are from R014 and the slice's tree from R009.
+of the top's registers by the slice's own insertion delay less a lag, which
+the flow aims at 10 ps at SS (*Multicast Replication Stage: Specification*,
+section 7). The arrivals on the final databases, counted from the clock
+pins with the constraints' port driver, are given below, from run R035,
+in which the slices' registers saw the clock 27.4 ps after the top's at SS
+and 8.4 ps after at FF.
 
 .. table:: Clock insertion delay (ps)
 
-   ============================================  ================  ================  ====
-   Point                                         SS                FF                Run
-   ============================================  ================  ================  ====
-   ``clk`` to the slice clock pins               292.9 to 328.5    190.5 to 219.9    R014
-   Slice clock pin to slice flops, mean (range)  293 (253 to 338)  175 (147 to 211)  R009
-   ``clk`` to slice flops, mean                  601.6             379.5             R014
-   ``clk`` to the top's flops, mean (skew)       590.6 (54.3)      371.8 (30.4)      R014
-   ``clk_csr`` to its flops, mean                148.0             80.8              R014
-   ============================================  ================  ================  ====
+   ============================================  ================  ================
+   Point                                         SS                FF
+   ============================================  ================  ================
+   ``clk`` to the slice clock pins               316.0 to 322.2    201.8 to 213.5
+   Slice clock pin to slice flops, mean (range)  289 (254 to 318)  173 (148 to 198)
+   ``clk`` to slice flops, mean                  608.6             382.0
+   ``clk`` to the top's flops, mean (skew)       581.2 (55.9)      373.6 (39.4)
+   ``clk_csr`` to its flops, mean                159.7             86.9
+   ============================================  ================  ================
 
 The port delays of section 6 count from the mean clock arrival at the
-block's registers, about 590 ps after ``clk`` at SS (R014). The chip's tree must
+block's registers, about 607 ps after ``clk`` at SS. The chip's tree must
 therefore reach ``clk`` about that much ahead of the neighbours' registers,
 as the top does for its slices, or the chip's timing must charge the
 difference to the port paths. ``clk_csr`` has a small tree of its own in
@@ -296,17 +297,13 @@ must take each chain's polarity from the hand-off netlist.
 9. Status
 =========
 
-Release 1.0 is run R034, one ``make signoff`` with the release bars in a
-clean checkout of commit 5c83d11. The slice and the slice after the late
-change give SIGNOFF PASS there. The top and the top after the late change
-do not (setup -3.36 ps and -0.05 ps at SS, on ``copy_ready`` into slices 4
-and 5), and flat func hold misses by 4.29 ps on ``desc_valid``. The
-hand-off set of R034 comes from that run, so its top views are those of a
-top that is not signed off. Its manifest names the run ``unrecorded``.
+Release 1.1 is run R035, made with the release bars in a clean clone at
+commit 09a8e1b. The slice, the top, and both after the late change give SIGNOFF PASS there (top setup +4.65 ps at SS, hold +11.98 ps). Flat timing passes in both modes, with
+setup at SS and hold at SS and FF, alone and with eight changed slices.
+The hand-off set comes from that run, and its manifest names run R035
+and that commit. Release 1.0 (R034) is superseded: its tops missed setup
+on ``copy_ready``.
 
-Earlier, the slice and the top passed sign-off in R031 and both levels
-after the late change in R033, with flat timing passing. Those databases
-came from other commits and are not kept. The changed slice's slow view
-differs from the frozen one's by up to 19.3 ps (``scan_out``) and 14.5 ps
-on the copy ports, so a chip that takes the late change must use the
-views in ``mrs_eco``.
+The changed slice's slow view differs from the frozen one's by up to
+19.3 ps (``scan_out``) and 14.5 ps on the copy ports, so a chip that
+takes the late change must use the views in ``mrs_eco``.

@@ -102,6 +102,9 @@ only for them.
    R034  release 1.0: every level by one ``make       both slices signed off; both tops
          signoff`` with the release bars in a clean    miss setup (-3.4 ps, -0.05 ps) and
          clone, commit 5c83d11                         flat func hold misses (-4.3 ps)
+   R035  release 1.1: every level with the release    all four levels signed off (top setup
+         bars in a clean clone, commit 09a8e1b; the    +4.6 ps, hold +12.0 ps); flat timing
+         slices lag the top's flops, flat hold at SS   passes, hold at SS included
    ====  ===========================================  ======================================
 
 The RTL is frozen at commit ce4000e. It added the half stations and the
@@ -780,9 +783,11 @@ root.
 
 Each slice's clock pin is tapped earlier than the top's own registers at
 that point by the slice's insertion delay, taken from the slice's timing
-views, less a lag of 10 ps at SS (6.1 ps at FF, the same share of the
-insertion delay). The slice's registers therefore see the clock 10 ps
-after the top's. The ``copy_ready`` budget counts from the mean arrival
+views, less a lag that the flow aims at 10 ps at SS (6.1 ps at FF, the
+same share of the insertion delay). In R035 the slices' registers saw the
+clock 27.4 ps after the top's at SS and 8.4 ps after at FF, since the
+delay stages are set for both corners at once and the final stage only
+delays the taps. The ``copy_ready`` budget counts from the mean arrival
 at the top's registers when the top is timed alone, and the descriptor
 input budget from the mean over the slices' registers when it is timed
 flat. With the two levels' registers level, ``copy_ready`` missed setup
@@ -936,9 +941,9 @@ within 24.9 ps of the mean at SS, against the limit of 5% of the period
    FF      148       173        198       50
    ======  ========  =========  ========  ========
 
-After routing and extraction, the top's tree (R021) reaches the eight slice
-pins between 286.4 and 318.4 ps at SS, and the top's own registers' mean
-lies 8.0 ps before the slices' registers' mean (591.5 ps).
+After routing and extraction, the top's tree (R035) reaches the eight slice
+pins between 316.0 and 322.2 ps at SS, and the top's own registers' mean
+lies 27.4 ps before the slices' registers' mean (608.6 ps).
 
 9. Power
 ========

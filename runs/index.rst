@@ -51,6 +51,7 @@ clock tree uses ideal clocks, so it is an estimate.
    R032  eco slice    sign-off       -48.7     -48.7     +14.0     0         0      3,983.1     every wire kept, windows shifted; routing, drc pass
    R033  eco slice    sign-off       +9.1      0         +12.4     0         0      3,983.4     third round sizes 8 cells; both eco levels pass
    R034  all four     release        -3.4      -12.5     +6.9      0         0      2,849.8     release 1.0, 5c83d11; both slices pass, tops fail
+   R035  all four     release        +4.6      0         +12.0     0         0      2,849.8     release 1.1, 09a8e1b; all four levels signed off, flat hold at SS
    ====  ===========  =============  ========  ========  ========  ========  =====  ==========  ===================================
 
 Area is the standard cell area of the level's own cells after placement.

@@ -10,37 +10,32 @@ slices (`mrs_slice`, four egress ports and twelve SRAM macros each) in one
 row, fed by a descriptor spine along the south edge. Tables and counters are
 reached over an asynchronous register port.
 
-![Top after routing, run R034: the west region, eight slices and the south channel](runs/r034_top_final.png)
+![Top after routing, run R035: the west region, eight slices and the south channel](runs/r035_top_final.png)
 
-Release 1.0 is run R034, one `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of commit 5c83d11. It rebuilt every level from the RTL, the
-late change's three ECO rounds included, and signed off each level with
-the release bars and the lock compared. The release is **not signed off**.
+Release 1.1 is run R035, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone, with the lock compared in every sign-off run. Its steps and
+commits are given in runs/r035_release_1_1.rst. The builds are those of
+commit 09a8e1b, and the last sign-off runs of the two tops ran at commit
+7ed2196, which only removed the stale pending rows. Every level gives
+**SIGNOFF PASS** with the release bars, and release 1.1 is signed off.
 
-| Level | R034 verdict | Setup at SS, hold at FF |
+| Level | R035 verdict | Setup at SS, hold |
 |---|---|---|
 | `mrs_slice`, the slice | **SIGNOFF PASS** | +10.74 ps, +13.12 ps |
-| `mrs`, the top | **SIGNOFF FAIL** (slack) | -3.36 ps, +6.93 ps |
+| `mrs`, the top | **SIGNOFF PASS** | +4.65 ps, +11.98 ps |
 | `mrs_slice_eco`, the slice after the late change | **SIGNOFF PASS** | +9.12 ps, +12.35 ps |
-| `mrs_eco`, the top after the late change | **SIGNOFF FAIL** (slack) | -0.05 ps, +6.93 ps |
+| `mrs_eco`, the top after the late change | **SIGNOFF PASS** | +5.21 ps, +11.98 ps |
 
-Flat func hold at FF misses by 4.29 ps (by 4.69 ps with eight changed
-slices), from `desc_valid` into the top's ingress registers. Every other
-own check passes in the run. Both top misses and the flat miss have one
-cause. The top's final stage levels the eight slices' clock pins against
-each other but not against the top's own flops, and this rebuild put the
-pins 2 to 12 ps earlier than R031's did. The setup misses run from
-`copy_ready` into slices 4 and 5 through one SLVT buffer, which leaves
-nothing to resize (runs/r034_release_1_0.rst).
-
-Earlier runs on other commits signed off the same levels. R031 (commit
-258cedb) gave SIGNOFF PASS for the slice and the top (top setup +5.61 ps,
-hold +11.82 ps) and passed flat timing, and R033 did the same for both
-levels after the late change. The top does not rebuild to the same
-database from run to run, and its margins in R031 were smaller than the
-spread between rebuilds. The frozen design's RTL is frozen at commit
-ce4000e. SRAM timing and power rest on typical-only views and are
-estimates.
+Flat timing passes in both modes, with setup at SS and hold at SS and FF,
+alone and with eight changed slices (func: setup +13.22 ps, hold +11.98
+ps at SS and +8.63 ps at FF). Every other own check passes. Release 1.0
+(R034) was not signed off: its tops missed setup from `copy_ready` into
+slices 4 and 5 and flat func hold at `desc_valid`, because the slices'
+flops saw the clock with the top's and the budgets of those ports count
+from the top's flops at the top and from the slices' when flat. The
+slices' flops now lag the top's (27.4 ps at SS and 8.4 ps at FF in R035).
+The frozen design's RTL is frozen at commit ce4000e. SRAM timing and
+power rest on typical-only views and are estimates.
 
 ## Targets and results
 
@@ -53,77 +48,74 @@ the SRAMs' typical-only views is an estimate.
 | Throughput, no conflicts or backpressure | 99.5% at least | 100.00% | bench, test=workload |
 | Accept to reference count | 21 cycles at most | 18 cycles | bench, test=workload |
 | Register access time | 66.7 ns at most | about 30 ns | bench, test=traffic_csr |
-| Slice sign-off | SIGNOFF PASS | PASS, 29 passed, release bars, lock compared | R034 (= R018, R031) |
+| Slice sign-off | SIGNOFF PASS | PASS, 29 passed, release bars, lock compared | R035 (= R018, R034) |
 | Slice setup at SS, hold at FF, extracted | 0 ps at least | +10.7 ps, +13.1 ps (estimate) | R018 |
 | Slice port skew at SS | 41.7 ps at most | 24.9 ps | R018 |
 | Slice static IR drop | 0.5% at most | 0.286% (estimate) | R018 |
 | Slice clock insertion and skew at the flops, SS | | 288.5 ps, 63.7 ps | R018 |
 | Slice starting utilization | 53% | 53.07% | R009 placement, used by R016 and R018 |
-| Top sign-off | SIGNOFF PASS | **FAIL**, 29 passed, slack failed (R031: PASS) | R034 |
-| Top setup at SS, extracted | 0 ps at least | **-3.36 ps**, 8 endpoints (estimate; R031: +5.61 ps) | R034 |
-| Top hold at FF, both modes, extracted | 0 ps at least | +6.93 ps (estimate; R031: +11.82 ps) | R034 |
-| Top slew at SS | 320 ps at most | none over (R028: 1 pin, 333.9 ps) | R034 |
-| Flat setup at SS and hold at FF, func | 0 ps at least | +9.93 ps, **-4.29 ps** (estimate; R031: +9.14 ps, +5.94 ps) | R034, `make flat-timing` |
-| Flat setup at SS and hold at FF, shift | 0 ps at least | +634.42 ps, +5.89 ps (estimate; R031: +622.78 ps, +11.82 ps) | R034, `make flat-timing` |
-| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R034 |
-| Top power at the workload, TT | | 463.4 mW (estimate) | R034 |
-| Top global route overflow, router markers | 0 | 0, 0 | R020, R021 |
-| Top clock: slice pins at SS | | 313.9 to 318.8 ps (R031: 318.1 to 331.1 ps) | R034, final |
-| Top clock skew at its own flops, SS | | 26.5 ps (R031: 37.3 ps) | R034, final |
-| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R034, `make mrs-check-floorplan` |
-| SLVT share | 25% at most | 15.95% slice, 16.42% top, 16.00% flat (with changed slices 16.33%, 16.42%, 16.34%) | R034, `make slvt-share` |
+| Top sign-off | SIGNOFF PASS | PASS, 30 passed, release bars, lock compared (R034: FAIL) | R035 |
+| Top setup at SS, extracted | 0 ps at least | +4.65 ps (estimate; R034: -3.36 ps) | R035 |
+| Top hold at SS and FF, both modes, extracted | 0 ps at least | +11.98 ps (estimate; R034: +6.93 ps) | R035 |
+| Top slew at SS | 320 ps at most | none over | R035 |
+| Flat func: setup at SS, hold at SS, hold at FF | 0 ps at least | +13.22 ps, +11.98 ps, +8.63 ps (estimate; R034: +9.93 ps, not timed, -4.29 ps) | R035, `make flat-timing` |
+| Flat shift: setup at SS, hold at SS, hold at FF | 0 ps at least | +629.22 ps, +11.98 ps, +13.38 ps (estimate) | R035, `make flat-timing` |
+| Top static IR drop, slices' power included | 2.5% at most | 2.267% on the worse rail (estimate) | R035 |
+| Top power at the workload, TT | | 463.4 mW (estimate) | R035 |
+| Top global route overflow, router markers | 0 | 0, 0 | R035 |
+| Top clock: slice pins at SS | | 316.0 to 322.2 ps (R034: 313.9 to 318.8 ps) | R035, final |
+| Top clock: the slices' flops after the top's, SS and FF | | 27.4 ps, 8.4 ps (flow's aim 10 ps at SS; R034: -1.5 ps at SS) | R035, final |
+| Channels between slices | 12 um at most | 8.046 um (south channel 23.76 um) | R035, `make mrs-check-floorplan` |
+| SLVT share | 25% at most | 15.95% slice, 16.62% top, 16.02% flat (with changed slices 16.33%, 16.62%, 16.36%) | R035, `make slvt-share` |
 | Routed cells, a slice (estimate 24,000) | FIFO depth 4 to 12 | 20,009 at depth 12 | R020 (= R018) |
-| Top's own cells (estimate 12,000) | | 20,268 routed | R034 |
-| Routed cells of the stage (estimate about 204,000) | | 180,340 (183,540 with the late change) | R034, `make slvt-share` |
+| Top's own cells (estimate 12,000) | | 20,094 routed | R035 |
+| Routed cells of the stage (estimate about 204,000) | | 180,166 (183,366 with the late change) | R035, `make slvt-share` |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; slice 29 of 30, 18 of 20 | CI |
-| Slice after the late change: sign-off | SIGNOFF PASS | PASS, 30 passed, release bars, lock compared | R034 (= R033) |
-| Slice after the late change: setup at SS, hold at FF | 0 ps at least | +9.12 ps, +12.35 ps (estimate); R032: -48.7 ps, 14 slew pins | R034 (= R033) |
-| Frozen instances kept by the late change | 95% at least | 96.81% (1,026 cells added, 626 removed, 28 frozen resized, 12 moved) | R034 (= R033) |
-| Top after the late change: sign-off | SIGNOFF PASS | **FAIL**, 29 passed, slack failed (R033: PASS) | R034 |
-| Top after the late change: setup at SS, hold at FF | 0 ps at least | **-0.05 ps**, +6.93 ps (estimate; R033: +5.61 ps, +11.82 ps) | R034 |
-| Flat with eight changed slices, func setup SS, hold FF | 0 ps at least | +9.93 ps, **-4.69 ps** (estimate; R033: +9.14 ps, +5.27 ps) | R034, `make flat-timing-eco` |
-| Flat with eight changed slices, shift setup SS, hold FF | 0 ps at least | +634.42 ps, +6.30 ps (estimate; R033: +622.78 ps, +11.82 ps) | R034, `make flat-timing-eco` |
+| Slice after the late change: sign-off | SIGNOFF PASS | PASS, 30 passed, release bars, lock compared | R035 (= R033, R034) |
+| Slice after the late change: setup at SS, hold at FF | 0 ps at least | +9.12 ps, +12.35 ps (estimate); R032: -48.7 ps, 14 slew pins | R035 (= R033) |
+| Frozen instances kept by the late change | 95% at least | 96.81% (1,026 cells added, 626 removed, 28 frozen resized, 12 moved) | R035 (= R033) |
+| Top after the late change: sign-off | SIGNOFF PASS | PASS, 30 passed, release bars, lock compared (R034: FAIL) | R035 |
+| Top after the late change: setup at SS, hold | 0 ps at least | +5.21 ps, +11.98 ps (estimate; R034: -0.05 ps, +6.93 ps) | R035 |
+| Flat with eight changed slices, func: setup at SS, hold at SS, hold at FF | 0 ps at least | +13.22 ps, +11.98 ps, +12.35 ps (estimate; R034: +9.93 ps, not timed, -4.69 ps) | R035, `make flat-timing-eco` |
+| Flat with eight changed slices, shift: setup at SS, hold at SS, hold at FF | 0 ps at least | +629.22 ps, +11.98 ps, +13.38 ps (estimate) | R035, `make flat-timing-eco` |
 | Mutants caught, slice after the late change | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI, signoff/mrs_slice_eco.toml |
 | Line and branch coverage | 90% | 100%, 100% (also after the late change) | CI |
 | Control outputs known after reset | no X | none unknown | `make reset-xcheck` |
-| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R034, `make scan-shift` |
-| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736) | R034, `make scan-shift-top` |
-| Scan chains of the changed slice | shift through every chain | 8 of 8 pass, 6,327 flops | R034, `make scan-shift` |
+| Scan chains of the routed slice | shift through every chain | 8 of 8 pass, 6,302 flops | R035, `make scan-shift` |
+| Scan chains of the flat top, final netlists | shift through every chain | 9 of 9 pass, 53,536 flops (with the changed slice: 53,736) | R035, `make scan-shift-top` |
+| Scan chains of the changed slice | shift through every chain | 8 of 8 pass, 6,327 flops | R035, `make scan-shift` |
 
 Run records and the table of runs are in [runs/](runs/index.rst).
 
 ## Open items and known weaknesses
 
-- Release 1.0 (R034) misses at the top. Setup at SS is -3.36 ps (8
-  endpoints from `copy_ready` into slices 4 and 5), -0.05 ps after the
-  late change, and flat func hold at FF is -4.29 ps (-4.69 ps with eight
-  changed slices, `desc_valid` into `u_ingress`). The final stage levels
-  the slices' clock pins against each other but sets no offset against
-  the top's own flops, and in R034 they came out 2 to 12 ps earlier than
-  in R031. A trial of an 8 ps lag of the slices' flops behind the top's,
-  on R034's database, gave setup +2.22 ps but flat func hold -1.27 ps,
-  since the taps of slices 6 and 7 could not be delayed by swaps. The
-  descriptor inputs therefore also need more hold margin in the top's
-  repair stage. Neither change is in the flow yet, and a new release run
-  is needed after them. The attempts so far are in the R034 record.
-- The top does not rebuild to the same database from run to run. R030's
-  placement differs from R028's in the orientation of three flops of the
-  west half station, after `optimize_mirroring`, and R031's and R034's
-  differ again; every later stage differs from there (R029, R031, R034).
-  The cause has not been traced. The slice and the late change's ECO
-  stage rebuild to the same views (R034 repeats R018's and R033's
-  figures).
+- The slices' flops lag the top's by 27.4 ps at SS in R035, where the
+  flow aims at 10 ps. The groups' delay stages are set for both corners
+  at once, and the final stage can only delay the slice taps, so the lag
+  at SS follows the trunk. It costs hold from the top into the slices,
+  which flat func hold at FF reads at +8.63 ps (`copy_ready[19]` into
+  slice 4).
+- The top's placement no longer varies from run to run: without
+  `optimize_mirroring`, four runs of the placement stage from one
+  database gave one result, where that command had given five results
+  in eight runs. The later stages of the top have not been run twice, so
+  a rebuild of the whole top is not yet shown to repeat. The slice and
+  the late change's ECO stage rebuild to the same views (R035 repeats
+  R018's and R033's figures).
+- The top's repair stage routes every signal net again from the guides.
+  With the wires of unchanged nets kept, its detailed route failed on
+  DRT-0206 in R035 after 910,159 violations in the first pass, for a
+  cause not traced (runs/r035_release_1_1.rst).
 - The top's slew stage routes the whole top again for each round of
   buffers: two rounds (R030: 4 and 1 buffers, R031: 2 and 1) took about
   35 minutes each with 14 threads beside other runs.
 - The final stage's timing fixes are footprint swaps on the extracted
-  wires: RVT trunk buffers to level the slice taps (R031: 8, R034: 9),
+  wires: RVT trunk buffers to level the slice taps (R034: 9, R035: 6),
   LVT on paths under 2 ps of setup slack and into slice pins under 20 ps
-  (R031: 10, R034: none, since R034's failing paths hold only an SLVT
-  input buffer). The slice's timing view puts the required time at a
+  (R034: none, R035: 9). The slice's timing view puts the required time at a
   spine pin about 17.6 ps later than its netlist (R021), so the top's own
-  timing is optimistic there; flat func setup covers it and passes (R034:
-  +9.93 ps).
+  timing is optimistic there; flat func setup covers it and passes (R035:
+  +13.22 ps).
 - The late change's ECO stage (flow/mrs_slice_eco/) patches the frozen
   slice (969 cells added, 626 removed, 25 scan flops stitched), places new
   cells four sites apart, routes with every frozen wire in place and the
@@ -132,7 +124,7 @@ Run records and the table of runs are in [runs/](runs/index.rst).
   they change by estimate and left 48.7 ps of setup and 14 slew pins
   (R032). The third round sizes cells on the extracted wires alone (8
   cells, R033). The three rounds ran in one make from a clean checkout
-  in R034 and gave R033's figures again.
+  in R034 and R035 and gave R033's figures again.
 - Every detailed route of the ECO stage passes over the whole slice, so
   each round takes 23 to 43 minutes with 7 threads however few nets it
   changes.
@@ -201,7 +193,9 @@ build/handoff), merges the top's layout with the changed slice's GDS
 after the late change is the top's database with the changed slice's
 views and GDS) and the project's own checks: floorplan and scan targets of
 the slice, channels of the top, the four-state reset simulation, the SLVT
-share (`make slvt-share`), flat timing (`make flat-timing`) and the scan
+share (`make slvt-share`), flat timing (`make flat-timing`: setup at SS,
+hold at SS and FF, in both modes; `FLAT_SDC` replaces the constraints, as
+for the bad input tests/cases/flat_hold_uncertainty.sdc) and the scan
 shift simulations of the slice and of the flat top (`make scan-shift-top`),
 each also with the changed slice (`-eco` targets). The steps are jobs of
 flow/signoff.mk, `SIGNOFF_JOBS` (4) at once, in the order the data needs:
@@ -212,8 +206,7 @@ fails if any job failed. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv
 (the four sign-off runs then follow one another) and
 `SIGNOFF_FLAGS=--release` applies the release bars. The hand-off
 manifest names the run from the environment variable `RUN_ID` (for
-example `RUN_ID=R035 make signoff SIGNOFF_FLAGS=--release`); R034 ran
-without it, so its manifest reads `unrecorded`. It takes several hours
+example `RUN_ID=R035 make signoff SIGNOFF_FLAGS=--release`). It takes several hours
 and runs outside CI. Clock insertion delay and skew are reported by every
 clock tree and final stage (scripts/clock_report.tcl,
 scripts/top_clock_report.tcl).
